@@ -47,6 +47,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=stamps +seed=9",
+      "+test=stamps +seed=10",
       "+test=edges +seed=3",
       "+test=extremes +seed=4",
       "+test=backpressure +seed=5",

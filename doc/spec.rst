@@ -340,8 +340,11 @@ queue and a ready port, given a triangle whose first own tile is accepted
 and whose entry stamp has a covered sample, drives that quad at most
 10 cycles after the triangle is on its south pins. The plan put eight
 stages on that path (broadcast register, queue, tile test, tile queue,
-step, two sample stages, emit). Pipelining the tile stepper's decisions for
-the clock added one, and the walker bench measures nine cycles.
+step, two sample stages, emit). The tile test now takes three clocks (the
+take decision, the first tile probe and the first row probe), so the path
+is the broadcast register, the queue, those three, the tile queue, the
+stamp engine, two sample stages and emit. The walker bench measures the
+quad after edge t + 9.
 
 Floorplan
 ---------

@@ -64,7 +64,7 @@ module rast_walker
   logic [1:0]  head_samples;
   logic [21:0] head_a [3];
   logic [21:0] head_b [3];
-  logic [46:0] head_e0 [3];
+  logic [46:4] head_e0 [3];
   logic [2:0]  head_cx;
   logic [2:0]  head_cy;
   logic [6:0]  head_cols;
@@ -123,7 +123,7 @@ module rast_walker
   logic [37:0] tile_ps [3];
   logic [21:0] tile_a [3];
   logic [21:0] tile_b [3];
-  logic [8:0]  tile_low [3];
+  logic [8:4]  tile_low [3];
   logic [1:0]  tile_samples;
   logic [15:0] tile_tag;
   logic [8:0]  tile_x;
@@ -174,12 +174,13 @@ module rast_walker
   logic        room;
   logic        issue;
   logic [37:0] stamp_ps [3];
-  logic [8:0]  stamp_low [3];
+  logic [8:4]  stamp_low [3];
   logic [2:0]  stamp_a_positive;
   logic [2:0]  stamp_b_positive;
   logic [21:0] stamp_a [3];
   logic [21:0] stamp_b [3];
   logic [1:0]  stamp_samples;
+  logic [2:0]  stamp_margin;
   logic [15:0] stamp_tag;
   logic [11:0] stamp_x;
   logic [11:0] stamp_y;
@@ -212,6 +213,7 @@ module rast_walker
     .stamp_a         (stamp_a),
     .stamp_b         (stamp_b),
     .stamp_samples   (stamp_samples),
+    .stamp_margin    (stamp_margin),
     .stamp_tag       (stamp_tag),
     .stamp_x         (stamp_x),
     .stamp_y         (stamp_y),
@@ -237,6 +239,7 @@ module rast_walker
     .stamp_a       (stamp_a),
     .stamp_b       (stamp_b),
     .stamp_samples (stamp_samples),
+    .stamp_margin  (stamp_margin),
     .stamp_tag     (stamp_tag),
     .stamp_x       (stamp_x),
     .stamp_y       (stamp_y),

@@ -16,7 +16,7 @@ module walker_queue
   output logic [1:0]         head_samples,
   output logic [21:0]        head_a [3],
   output logic [21:0]        head_b [3],
-  output logic [46:0]        head_e0 [3],
+  output logic [46:4]        head_e0 [3],    // E0 less bits 3:0, which never matter
   output logic [2:0]         head_cx,        // first own tile column right of the period origin
   output logic [2:0]         head_cy,        // first own tile row below the period origin
   output logic [6:0]         head_cols,      // own tile columns minus one
@@ -29,7 +29,7 @@ module walker_queue
   output logic               credit
 );
 
-  localparam int ENTRY_W = TAG_W + 2 + 3 * (22 + 22 + 47) + 3 + 3 + 7 + 7 + 9 + 9 + 4 + 16;
+  localparam int ENTRY_W = TAG_W + 2 + 3 * (22 + 22 + 43) + 3 + 3 + 7 + 7 + 9 + 9 + 4 + 16;
 
   // FIELDS
   logic [12:0] x0;
@@ -39,7 +39,7 @@ module walker_queue
   logic [1:0]  samples;
   logic [21:0] a [3];
   logic [21:0] b [3];
-  logic [46:0] e0 [3];
+  logic [46:4] e0 [3];          // every later term is a multiple of 16, so bits 3:0 never carry
 
   assign x0 = word[BCAST_X0 +: COORD_W];
   assign y0 = word[BCAST_Y0 +: COORD_W];
@@ -50,7 +50,7 @@ module walker_queue
   for (genvar k = 0; k < 3; k++) begin : field
     assign a[k] = word[BCAST_EDGE + BCAST_EDGE_STRIDE * k +: EDGE_A_W];
     assign b[k] = word[BCAST_EDGE + BCAST_EDGE_STRIDE * k + BCAST_EDGE_B +: EDGE_A_W];
-    assign e0[k] = word[BCAST_EDGE + BCAST_EDGE_STRIDE * k + BCAST_EDGE_E0 +: EDGE_W];
+    assign e0[k] = word[BCAST_EDGE + BCAST_EDGE_STRIDE * k + BCAST_EDGE_E0 + 4 +: EDGE_W - 4];
   end
 
   // OWN TILE RANGE
@@ -85,11 +85,6 @@ module walker_queue
                      cx, cy, cols, rows, tile_x, tile_y, box_edges,
                      y1[3:0], y0[3:0], x1[3:0], x0[3:0]};
 
-  assign {head_tag, head_samples,
-          head_a[0], head_a[1], head_a[2], head_b[0], head_b[1], head_b[2], head_e0[0], head_e0[1], head_e0[2],
-          head_cx, head_cy, head_cols, head_rows, head_tile_x, head_tile_y, head_box_edges,
-          head_offsets} = entry[read_slot];
-
   // CONTROL
   // Two entries written and read in turn, so take reaches no data enable.
   logic [1:0] count;
@@ -97,6 +92,10 @@ module walker_queue
   logic       read_slot;
 
   assign head_valid = count != 2'd0;
+  assign {head_tag, head_samples,
+          head_a[0], head_a[1], head_a[2], head_b[0], head_b[1], head_b[2], head_e0[0], head_e0[1], head_e0[2],
+          head_cx, head_cy, head_cols, head_rows, head_tile_x, head_tile_y, head_box_edges,
+          head_offsets} = entry[read_slot];
 
   always_ff @(posedge clk) begin
     if (reset) begin

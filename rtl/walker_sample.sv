@@ -6,12 +6,13 @@ module walker_sample (
   // STAMP FROM THE ENGINE
   input  logic        issue,
   input  logic [37:0] stamp_ps [3],
-  input  logic [8:0]  stamp_low [3],
+  input  logic [8:4]  stamp_low [3],
   input  logic [2:0]  stamp_a_positive,
   input  logic [2:0]  stamp_b_positive,
   input  logic [21:0] stamp_a [3],
   input  logic [21:0] stamp_b [3],
   input  logic [1:0]  stamp_samples,
+  input  logic [2:0]  stamp_margin,
   input  logic [15:0] stamp_tag,
   input  logic [11:0] stamp_x,
   input  logic [11:0] stamp_y,
@@ -146,7 +147,7 @@ module walker_sample (
 
   // STAGE 1
   // The engine carries bits 46:9 of probe values and the triangle's bits
-  // 8:0. Less the center offset, the probe value becomes the edge value at
+  // 8:4. Less the center offset, the probe value becomes the edge value at
   // the center of pixel 0. Pixel 0's center is half a pixel in from the
   // stamp corner, and the probe corner sits at the far side less the sample
   // margin m along a positive gradient G and at the margin otherwise, so the
@@ -183,11 +184,13 @@ module walker_sample (
     assign b_up = stamp_b_positive[k];
     assign a_wide = 47'(signed'(stamp_a[k]));
     assign b_wide = 47'(signed'(stamp_b[k]));
-    assign a_margin = (stamp_samples == 2'd0) ? a_wide << 3 : ((stamp_samples == 2'd1) ? a_wide << 1 : a_wide);
-    assign b_margin = (stamp_samples == 2'd0) ? b_wide << 3 : ((stamp_samples == 2'd1) ? b_wide << 1 : b_wide);
+    assign a_margin = ({47{stamp_margin[0]}} & (a_wide << 3)) | ({47{stamp_margin[1]}} & (a_wide << 1))
+                    | ({47{stamp_margin[2]}} & a_wide);
+    assign b_margin = ({47{stamp_margin[0]}} & (b_wide << 3)) | ({47{stamp_margin[1]}} & (b_wide << 1))
+                    | ({47{stamp_margin[2]}} & b_wide);
 
     always_ff @(posedge clk) begin
-      e_1[k] <= {stamp_ps[k], stamp_low[k]}
+      e_1[k] <= {stamp_ps[k], stamp_low[k], 4'd0}
               + ({47{a_up}} & ~(a_wide << 8)) + ({47{a_up}} ^ (a_wide << 7)) + ({47{~a_up}} ^ (a_margin << 4))
               + ({47{b_up}} & ~(b_wide << 8)) + ({47{b_up}} ^ (b_wide << 7)) + ({47{~b_up}} ^ (b_margin << 4))
               + 47'(a_up) + 47'(b_up) + 47'd2;

@@ -9,7 +9,7 @@ module walker_step (
   input  logic [37:0] tile_ps [3],
   input  logic [21:0] tile_a [3],
   input  logic [21:0] tile_b [3],
-  input  logic [8:0]  tile_low [3],
+  input  logic [8:4]  tile_low [3],
   input  logic [1:0]  tile_samples,
   input  logic [15:0] tile_tag,
   input  logic [8:0]  tile_x,
@@ -24,12 +24,13 @@ module walker_step (
   // STAMP TO THE SAMPLE TEST
   output logic        issue,
   output logic [37:0] stamp_ps [3],
-  output logic [8:0]  stamp_low [3],
+  output logic [8:4]  stamp_low [3],
   output logic [2:0]  stamp_a_positive,
   output logic [2:0]  stamp_b_positive,
   output logic [21:0] stamp_a [3],
   output logic [21:0] stamp_b [3],
   output logic [1:0]  stamp_samples,
+  output logic [2:0]  stamp_margin,     // sample margin of 8, 2 or 1 in 1/16 pixel, one-hot
   output logic [15:0] stamp_tag,
   output logic [11:0] stamp_x,
   output logic [11:0] stamp_y,
@@ -46,12 +47,13 @@ module walker_step (
   // TILE REGISTERS
   logic [21:0] a [3];
   logic [21:0] b [3];
-  logic [8:0]  low [3];
+  logic [8:4]  low [3];
   logic [2:0]  a_positive;
   logic [2:0]  a_negative;
   logic [2:0]  b_positive;
   logic [2:0]  b_negative;
   logic [1:0]  samples;
+  logic [2:0]  margin;
   logic [15:0] tag;
   logic [8:0]  x;
   logic [8:0]  y;
@@ -309,6 +311,7 @@ module walker_step (
   always_ff @(posedge clk) begin
     if (take_tile) begin
       samples <= tile_samples;
+      margin <= {tile_samples[1], tile_samples == 2'd1, tile_samples == 2'd0};
       tag <= tile_tag;
       x <= tile_x;
       y <= tile_y;
@@ -399,6 +402,7 @@ module walker_step (
   assign stamp_a = a;
   assign stamp_b = b;
   assign stamp_samples = samples;
+  assign stamp_margin = margin;
   assign stamp_tag = tag;
   assign stamp_x = {x, col};
   assign stamp_y = {y, row};

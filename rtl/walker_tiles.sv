@@ -11,7 +11,7 @@ module walker_tiles
   input  logic [1:0]  head_samples,
   input  logic [21:0] head_a [3],
   input  logic [21:0] head_b [3],
-  input  logic [46:0] head_e0 [3],
+  input  logic [46:4] head_e0 [3],
   input  logic [2:0]  head_cx,
   input  logic [2:0]  head_cy,
   input  logic [6:0]  head_cols,
@@ -26,7 +26,7 @@ module walker_tiles
   input  logic        tile_pop,
   output logic        tile_valid,
   output logic [37:0] tile_ps [3],       // probe value of the entry stamp, bits 46:9
-  output logic [8:0]  tile_low [3],      // bits 8:0 of every probe value of the triangle
+  output logic [8:4]  tile_low [3],      // bits 8:4 of every probe value of the triangle
   output logic [21:0] tile_a [3],
   output logic [21:0] tile_b [3],
   output logic [1:0]  tile_samples,
@@ -43,16 +43,18 @@ module walker_tiles
 );
 
   // Every step inside a triangle moves a probe value by a multiple of 2^9,
-  // so the stepper and the stamp engine keep bits 46:9, and bits 8:0 travel
-  // once per triangle.
+  // so the stepper and the stamp engine keep bits 46:9, and bits 8:4 travel
+  // once per triangle. Every term of every sum is a multiple of 16, so bits
+  // 3:0 of E0 never carry and are not kept.
 
   // TRIANGLE REGISTERS
   logic [21:0] a [3];
   logic [21:0] b [3];
   logic        a_positive [3];
   logic        b_positive [3];
-  logic [8:0]  low [3];
+  logic [8:4]  low [3];
   logic [1:0]  samples;
+  logic [2:0]  margin;          // sample margin of 8, 2 or 1 in 1/16 pixel, one-hot
   logic [15:0] tag;
   logic [2:0]  cx;
   logic [2:0]  cy;
@@ -71,6 +73,7 @@ module walker_tiles
         b_positive[k] <= ~head_b[k][21] & (head_b[k] != '0);
       end
       samples <= head_samples;
+      margin <= {head_samples[1], head_samples == SAMPLES_4, head_samples == SAMPLES_1};
       tag <= head_tag;
       cols <= head_cols;
       rows <= head_rows;
@@ -205,9 +208,10 @@ module walker_tiles
   // margin otherwise, and the tile probe looks a further 7 stamps along a
   // positive gradient. The first tile probe therefore moves E0 by cx and cy
   // tiles and by 256 G - m G along a positive gradient G, m G otherwise.
-  // A step to the next own tile adds 64 pixels of A, one to the next own row
-  // 64 pixels of B, and the row probe adds the run of the positive part of A
-  // to the last own tile.
+  // The entry probe goes 7 stamps back along positive gradients and c0 and
+  // r0 stamps in. A step to the next own tile adds 64 pixels of A, one to
+  // the next own row 64 pixels of B, and the row probe adds the run of the
+  // positive part of A to the last own tile.
   logic [37:0] entry_ps [3];
 
   for (genvar k = 0; k < 3; k++) begin : probe
@@ -226,8 +230,8 @@ module walker_tiles
 
     assign a_wide = 47'(signed'(a[k]));
     assign b_wide = 47'(signed'(b[k]));
-    assign a_margin = (samples == SAMPLES_1) ? a_wide << 3 : ((samples == SAMPLES_4) ? a_wide << 1 : a_wide);
-    assign b_margin = (samples == SAMPLES_1) ? b_wide << 3 : ((samples == SAMPLES_4) ? b_wide << 1 : b_wide);
+    assign a_margin = ({47{margin[0]}} & (a_wide << 3)) | ({47{margin[1]}} & (a_wide << 1)) | ({47{margin[2]}} & a_wide);
+    assign b_margin = ({47{margin[0]}} & (b_wide << 3)) | ({47{margin[1]}} & (b_wide << 1)) | ({47{margin[2]}} & b_wide);
 
     // The first probe and the entry probe share one adder: the first probe
     // only forms in the clock after take, when nothing is pushed. Each term
@@ -241,7 +245,7 @@ module walker_tiles
     assign b_negate = ~first_probe | b_positive[k];
     assign a_corner = ({47{first_probe}} & (a_margin << 4)) | ({47{~first_probe & a_positive[k]}} & (a_wide << 12));
     assign b_corner = ({47{first_probe}} & (b_margin << 4)) | ({47{~first_probe & b_positive[k]}} & (b_wide << 12));
-    assign probe_sum = {tile_probe[k], low[k]}
+    assign probe_sum = {tile_probe[k], low[k], 4'd0}
                      + (({47{cx[0]}} & (a_wide << 12)) | ({47{c0[0]}} & (a_wide << 9)))
                      + (({47{cx[1]}} & (a_wide << 13)) | ({47{c0[1]}} & (a_wide << 10)))
                      + (({47{cx[2]}} & (a_wide << 14)) | ({47{c0[2]}} & (a_wide << 11)))
@@ -273,10 +277,10 @@ module walker_tiles
     always_ff @(posedge clk) begin
       if (take) begin
         tile_probe[k] <= head_e0[k][46:9];
-        low[k] <= head_e0[k][8:0];
+        low[k] <= head_e0[k][8:4];
       end else if (first_probe) begin
         tile_probe[k] <= probe_sum[46:9];
-        low[k] <= probe_sum[8:0];
+        low[k] <= probe_sum[8:4];
       end else if (advance) begin
         tile_probe[k] <= step_sum;
       end
@@ -315,7 +319,7 @@ module walker_tiles
   // TILE QUEUE
   // Two entries written and read in turn. A push writes only the entry the
   // write slot points at, so the engine's pop reaches no data enable.
-  localparam int TILE_W = 3 * (38 + 9 + 22 + 22) + 2 + 16 + 9 + 9 + 12 + 4;
+  localparam int TILE_W = 3 * (38 + 5 + 22 + 22) + 2 + 16 + 9 + 9 + 12 + 4;
 
   logic [TILE_W-1:0] tile_in;
   logic [TILE_W-1:0] tile_entry [2];

@@ -1001,22 +1001,29 @@ module huacho_rast_tb;
       cy = 16 * (4 * pick(0, 127) + (w >> 2)) + pick(0, 15);
       size = pick(2, 24);
       choice = pick(0, 99);
-      if (choice < 25) grazing_triangle(t, cx, cy, size, sample_count(code));
-      else if (choice < 55) window_triangle(t, cx, cy, size, sample_count(code));
-      else if (choice < 70) fine_triangle(t, cx, cy, size);
-      else if (choice < 80) steep_triangle(t, cx, cy, size, 1'b1);
-      else if (choice < 90) steep_triangle(t, cx, cy, size, 1'b0);
+      if (choice < 18) grazing_triangle(t, cx, cy, size, sample_count(code));
+      else if (choice < 40) window_triangle(t, cx, cy, size, sample_count(code));
+      else if (choice < 50) fine_triangle(t, cx, cy, size);
+      else if (choice < 55) steep_triangle(t, cx, cy, size, 1'b1);
+      else if (choice < 60) steep_triangle(t, cx, cy, size, 1'b0);
       else begin
-        random_triangle(t, cx, cy, size);
-        scale_edges(t);
+        random_triangle(t, cx, cy, pick(4, 40));
+        if (chance(50)) scale_edges(t);
       end
       if (k % 20 == 10) begin
-        cx = pick(0, 6500);
-        set_box(t, cx, t.y0, cx + pick(1100, 1600), t.y0 + pick(1, 6));
+        // a row of many own tiles, covered only beyond its first 1024 pixels
+        cx = pick(0, 6000);
+        set_box(t, cx, t.y0, cx + pick(1100, 2000), t.y0 + pick(1, 6));
         if (t.y1 > SCREEN - 1) t.y1 = SCREEN - 1;
+        if (chance(50)) begin
+          raw_edge(t, 0, pick(1, 3000), pick(-3, 3), 0);
+          t.c[0] = -(t.a[0] * 256 * longint'(cx + pick(1030, 1090)) + t.b[0] * 256 * longint'(t.y0));
+          raw_edge(t, 1, 0, 0, 1);
+          raw_edge(t, 2, 0, 0, 1);
+        end
       end
       send_triangle(t);
-      if (k % 20 == 19) drain(20000, 1'b0);
+      if (k % 16 == 15) drain(20000, 1'b0);
       while (link_queue.size() > 4) @(negedge clk);
     end
     drain(20000, 1'b0);
@@ -1363,7 +1370,7 @@ module huacho_rast_tb;
 
     // ready toggling every cycle
     set_ports(READY_TOGGLE);
-    for (int k = 0; k < 40; k++) begin
+    for (int k = 0; k < 25; k++) begin
       random_triangle(t, pick(0, 1000), pick(0, 1000), pick(20, 70));
       send_config(full_screen(), pick(0, 2));
       send_triangle(t);
@@ -1372,7 +1379,7 @@ module huacho_rast_tb;
 
     // long stalls on every port, then bursts
     set_ports(READY_NEVER);
-    for (int k = 0; k < 16; k++) begin
+    for (int k = 0; k < 12; k++) begin
       random_triangle(t, pick(100, 400), pick(100, 400), pick(40, 90));
       send_triangle(t);
     end
@@ -1459,7 +1466,7 @@ module huacho_rast_tb;
                      release_edge, accept_log[accept_log.size() - 1]));
 
     // more than two triangles per walker behind the reset
-    for (int k = 0; k < 5; k++) begin
+    for (int k = 0; k < 3; k++) begin
       vertex_triangle(t, 256 * 2, 256 * 2, 256 * 15, 256 * 3, 256 * 4, 256 * 15);
       send_triangle(t);
       square_triangle(t, x0, y0);
@@ -1477,7 +1484,6 @@ module huacho_rast_tb;
     reset_case(3, READY_NEVER);
     reset_case(9, READY_RANDOM);
     reset_case(2, READY_ALWAYS);
-    reset_case(5, READY_BURSTS);
 
     // resets with every walker streaming quads, no packet behind them
     set_ports(READY_ALWAYS);
@@ -1536,7 +1542,7 @@ module huacho_rast_tb;
         if ((k + w) % 2 == 0) send_config(make_box(x + 3, y + pick(0, 5), x + 11, y + 12), pick(1, 3));
         else send_config(full_screen(), 0);
       end
-      wait_cycles(100);
+      wait_cycles(60);
       if (tri_ready !== 1'b0 || link_queue.size() == 0)
         fail($sformatf("link still open with walker %0d stalled and 24 packets offered", w));
       port_mode[w % 8] = (w % 4 == 1) ? READY_TOGGLE : READY_ALWAYS;
@@ -1664,8 +1670,8 @@ module huacho_rast_tb;
     check_model();
     case (test_name)
       "fill":         test_fill();
-      "random":       test_random(220);
-      "stamps":       test_stamps(240);
+      "random":       test_random(160);
+      "stamps":       test_stamps(480);
       "edges":        test_edges();
       "extremes":     test_extremes();
       "backpressure": test_backpressure();

@@ -338,6 +338,11 @@ package rast_tb_pkg;
     return probe_passes(t, 2 * qx, 2 * qy, 2 * qx + 1, 2 * qy + 1, count);
   endfunction
 
+  function automatic bit map_live(const ref bit live_map [64], input int qx, int qy, int sx0, int sy0, int sx1, int sy1);
+    if (qx < sx0 || qx > sx1 || qy < sy0 || qy > sy1) return 1'b0;
+    return live_map[(qy - sy0) * 8 + (qx - sx0)];
+  endfunction
+
   // Returns an empty string, or what went wrong with the model.
   function automatic string traverse_tile(input triangle_t t, box_t bx, int count, int tx, int ty,
                                           ref int visit_x [$], ref int visit_y [$], ref bit visit_live [$]);
@@ -364,6 +369,7 @@ package rast_tb_pkg;
     bit  flat_only;
     bit  flat_up;
     bit  seen [int];
+    bit  live_map [64];
     int  xs;
     int  ys;
     int  lo;
@@ -375,6 +381,9 @@ package rast_tb_pkg;
     sy1 = ((16 * ty + 15 < bx.y1) ? 16 * ty + 15 : bx.y1) >> 1;
     lo = (count == 1) ? 8 : (count == 4) ? 2 : 1;
     hi = (count == 1) ? 8 : (count == 4) ? 14 : 15;
+    for (int qy = sy0; qy <= sy1; qy++)
+      for (int qx = sx0; qx <= sx1; qx++)
+        live_map[(qy - sy0) * 8 + (qx - sx0)] = stamp_live(t, qx, qy, sx0, sy0, sx1, sy1, count);
     cx = sx0;
     cy = sy0;
     arrived = ARRIVE_ENTRY;
@@ -388,14 +397,14 @@ package rast_tb_pkg;
       if (seen.exists(cy * 4096 + cx))
         return $sformatf("stamp (%0d,%0d) visited twice in tile (%0d,%0d)", cx, cy, tx, ty);
       seen[cy * 4096 + cx] = 1'b1;
-      live = stamp_live(t, cx, cy, sx0, sy0, sx1, sy1, count);
+      live = map_live(live_map, cx, cy, sx0, sy0, sx1, sy1);
       visit_x.push_back(cx);
       visit_y.push_back(cy);
       visit_live.push_back(live);
       if (live) begin
         if (arrived == ARRIVE_ENTRY || arrived == ARRIVE_POP_DOWN || arrived == ARRIVE_SEARCH_DOWN) begin
           right = 1'b1;
-          if (stamp_live(t, cx - 1, cy, sx0, sy0, sx1, sy1, count)) begin
+          if (map_live(live_map, cx - 1, cy, sx0, sy0, sx1, sy1)) begin
             left_valid = 1'b1;
             left_x = cx - 1;
             left_y = cy;
@@ -403,13 +412,13 @@ package rast_tb_pkg;
         end
         if (arrived == ARRIVE_SEARCH_LEFT) right = 1'b0;
         if (arrived == ARRIVE_SEARCH_RIGHT) right = 1'b1;
-        if (!down_valid && !saved_down && stamp_live(t, cx, cy + 1, sx0, sy0, sx1, sy1, count)) begin
+        if (!down_valid && !saved_down && map_live(live_map, cx, cy + 1, sx0, sy0, sx1, sy1)) begin
           down_valid = 1'b1;
           down_x = cx;
           down_y = cy + 1;
           saved_down = 1'b1;
         end
-        if (right && stamp_live(t, cx + 1, cy, sx0, sy0, sx1, sy1, count)) begin
+        if (right && map_live(live_map, cx + 1, cy, sx0, sy0, sx1, sy1)) begin
           cx++;
           arrived = ARRIVE_SWEEP;
         end else if (right && left_valid) begin
@@ -418,7 +427,7 @@ package rast_tb_pkg;
           left_valid = 1'b0;
           right = 1'b0;
           arrived = ARRIVE_POP_LEFT;
-        end else if (!right && stamp_live(t, cx - 1, cy, sx0, sy0, sx1, sy1, count)) begin
+        end else if (!right && map_live(live_map, cx - 1, cy, sx0, sy0, sx1, sy1)) begin
           cx--;
           arrived = ARRIVE_SWEEP;
         end else if (down_valid) begin
