@@ -48,6 +48,7 @@
       "+test=random +seed=2",
       "+test=stamps +seed=9",
       "+test=stamps +seed=10",
+      "+test=slopes +seed=11",
       "+test=edges +seed=3",
       "+test=extremes +seed=4",
       "+test=backpressure +seed=5",

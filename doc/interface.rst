@@ -285,8 +285,11 @@ one-cycle pulse has a = b.
 
 The walker registers its ``rst_n`` pin once. For a walker whose pin is
 sampled low at edges a to b, ``quad_valid``, ``credit`` and ``idle`` are low
-after every edge from a + 1 to b + 1, its state is cleared at those edges,
-and broadcast words at edges a + 1 to b + 1 are not kept. The broadcast
+after every edge from a + 1 to b + 1, and its state is cleared at those
+edges. Broadcast words sampled at edges a to b + 1 are not kept. A word
+sampled at edge a is captured, but the queue that would take it is cleared
+at edge a + 1, so it is dropped and returns no credit. The first word that
+the walker keeps is one sampled at edge b + 2. The broadcast
 register's valid bit is cleared at the same edges, so ``bcast_out_valid``
 is low after them, while ``bcast_out_dest`` and ``bcast_out_data`` keep
 passing along. A word in the chain therefore never reaches a walker after
@@ -301,10 +304,13 @@ Idle
 ``idle`` is a register output. It is low after edge t + 1 for every packet
 accepted at edge t, and stays low until every quad of every triangle
 accepted so far has transferred on its port. It then rises within 16 cycles
-if no packet arrives. It is never high while a triangle is still in the
-broadcast chain, in a walker or in the return path, or while a quad waits
-on a port. The walker's ``idle`` follows the same rule for the triangles
-addressed to it and its own quad port.
+if no packet arrives, provided that every walker's traversal ends at its
+last quad. Where a walker still visits stamps, tiles or tile rows without a
+covered sample after its last quad, that work comes on top of the
+16 cycles, at most one cycle for each visit. It is never high while a
+triangle is still in the broadcast chain, in a walker or in the return
+path, or while a quad waits on a port. The walker's ``idle`` follows the
+same rule for the triangles addressed to it and its own quad port.
 
 Latency
 -------

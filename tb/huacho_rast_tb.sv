@@ -827,6 +827,69 @@ module huacho_rast_tb;
     t.tag = new_tag();
   endfunction
 
+  // A triangle of several pixels whose edges have A and B below 256 in magnitude, so that one stamp
+  // step moves an edge value by less than 2^17 and the stamp just outside an edge lies close to zero.
+  // Each edge runs through its first vertex with the direction rounded to the small gradient.
+  function automatic void gentle_triangle(ref triangle_t t, input int cx, int cy, int size);
+    longint vx [3];
+    longint vy [3];
+    longint dx;
+    longint dy;
+    longint span;
+    longint largest;
+    longint orient;
+    for (int k = 0; k < 3; k++) begin
+      vx[k] = clamp_position(256 * longint'(cx) + longint'(pick(-size * 256, size * 256)));
+      vy[k] = clamp_position(256 * longint'(cy) + longint'(pick(-size * 256, size * 256)));
+    end
+    orient = (vx[1] - vx[0]) * (vy[2] - vy[0]) - (vy[1] - vy[0]) * (vx[2] - vx[0]);
+    for (int k = 0; k < 3; k++) begin
+      dx = vx[(k + 1) % 3] - vx[k];
+      dy = vy[(k + 1) % 3] - vy[k];
+      span = (dx < 0 ? -dx : dx) > (dy < 0 ? -dy : dy) ? (dx < 0 ? -dx : dx) : (dy < 0 ? -dy : dy);
+      if (span == 0) span = 1;
+      largest = longint'(pick(16, 255));
+      t.a[k] = (-dy * largest) / span;
+      t.b[k] = (dx * largest) / span;
+      if (orient < 0) begin
+        t.a[k] = -t.a[k];
+        t.b[k] = -t.b[k];
+      end
+      t.c[k] = -(t.a[k] * vx[k] + t.b[k] * vy[k]) + pick(0, 3);
+    end
+    box_from_vertices(t, vx, vy);
+    t.tag = new_tag();
+  endfunction
+
+  // A triangle with a horizontal top or bottom edge, wide enough to span several own tiles of a
+  // row, its box reaching past the horizontal edge. The vertices are rotated so that the
+  // horizontal edge takes each edge number in turn.
+  function automatic void flat_triangle(ref triangle_t t, input int cx, int cy, int rotation);
+    longint vx [3];
+    longint vy [3];
+    longint flat_y;
+    longint apex_y;
+    int     height;
+    height = pick(6, 60);
+    flat_y = 256 * longint'(cy) + pick(0, 255);
+    apex_y = chance(50) ? flat_y + 256 * height : flat_y - 256 * height;
+    vx[rotation % 3] = 256 * longint'(cx - pick(4, 90)) + pick(0, 255);
+    vy[rotation % 3] = flat_y;
+    vx[(rotation + 1) % 3] = 256 * longint'(cx + pick(4, 90)) + pick(0, 255);
+    vy[(rotation + 1) % 3] = flat_y;
+    vx[(rotation + 2) % 3] = 256 * longint'(cx + pick(-100, 100)) + pick(0, 255);
+    vy[(rotation + 2) % 3] = apex_y;
+    for (int k = 0; k < 3; k++) begin
+      vx[k] = clamp_position(vx[k]);
+      vy[k] = clamp_position(vy[k]);
+    end
+    vertex_triangle(t, vx[0], vy[0], vx[1], vy[1], vx[2], vy[2]);
+    t.y0 = t.y0 - pick(0, 20);
+    t.y1 = t.y1 + pick(0, 20);
+    if (t.y0 < 0) t.y0 = 0;
+    if (t.y1 > SCREEN - 1) t.y1 = SCREEN - 1;
+  endfunction
+
   // Every edge multiplied by one factor: the same coverage with larger values.
   function automatic void scale_edges(ref triangle_t t);
     longint largest;
@@ -1022,6 +1085,51 @@ module huacho_rast_tb;
           raw_edge(t, 2, 0, 0, 1);
         end
       end
+      send_triangle(t);
+      if (k % 16 == 15) drain(20000, 1'b0);
+      while (link_queue.size() > 4) @(negedge clk);
+    end
+    drain(20000, 1'b0);
+  endtask
+
+  // Every walker in turn, triangles with small gradients across a few of its tile rows, so that
+  // rows are swept both ways up to edges whose outside values lie just below zero, and wide
+  // triangles with a horizontal edge, whose searches stop or go on by the edges that fail.
+  task automatic test_slopes(int triangles);
+    triangle_t t;
+    int w;
+    int cx;
+    int cy;
+    int code;
+    set_ports(READY_ALWAYS);
+    cycle_limit = 60000;
+    start_up();
+    code = 0;
+    for (int k = 0; k < triangles; k++) begin
+      if (k % 20 == 0) begin
+        code = pick(0, 2);
+        send_config(full_screen(), code);
+      end
+      w = k % 16;
+      cx = 16 * (4 * pick(1, 126) + (w & 3)) + pick(0, 15);
+      cy = 16 * (4 * pick(1, 126) + (w >> 2)) + pick(0, 15);
+      gentle_triangle(t, cx, cy, pick(3, 28));
+      if (chance(20)) set_box(t, t.x0 + pick(0, 4), t.y0 + pick(0, 4), t.x1 - pick(0, 4), t.y1 - pick(0, 4));
+      send_triangle(t);
+      if (k % 16 == 15) drain(20000, 1'b0);
+      while (link_queue.size() > 4) @(negedge clk);
+    end
+    drain(20000, 1'b0);
+
+    for (int k = 0; k < triangles / 2; k++) begin
+      if (k % 20 == 0) begin
+        code = pick(0, 2);
+        send_config(full_screen(), code);
+      end
+      w = k % 16;
+      cx = 16 * (4 * pick(1, 126) + (w & 3)) + pick(0, 15);
+      cy = 16 * (4 * pick(1, 126) + (w >> 2)) + pick(0, 15);
+      flat_triangle(t, cx, cy, k);
       send_triangle(t);
       if (k % 16 == 15) drain(20000, 1'b0);
       while (link_queue.size() > 4) @(negedge clk);
@@ -1672,6 +1780,7 @@ module huacho_rast_tb;
       "fill":         test_fill();
       "random":       test_random(160);
       "stamps":       test_stamps(480);
+      "slopes":       test_slopes(320);
       "edges":        test_edges();
       "extremes":     test_extremes();
       "backpressure": test_backpressure();

@@ -546,7 +546,9 @@ module rast_walker_tb;
     if (checking && cycle - 1 > reset_a) begin
       if (bcast_out_data !== seen_in_data || bcast_out_dest !== seen_in_dest)
         fail("bcast_out does not repeat bcast_in one cycle later");
-      if (!(cycle - 1 >= reset_a && cycle - 1 <= reset_b + 1) && bcast_out_valid !== seen_in_valid)
+      if (window_low && bcast_out_valid !== 1'b0)
+        fail($sformatf("bcast_out_valid high after edge a+%0d of a reset", cycle - 1 - reset_a));
+      if (!window_low && bcast_out_valid !== seen_in_valid)
         fail("bcast_out_valid does not repeat bcast_in_valid one cycle later");
     end
 
