@@ -890,6 +890,42 @@ module huacho_rast_tb;
     if (t.y1 > SCREEN - 1) t.y1 = SCREEN - 1;
   endfunction
 
+  // One edge with gradients of at most 3, or 256 when scaled, that is near zero across a stamp of
+  // walker w. A sample whose offset from its pixel center is negative then adds a small value to one
+  // just below a power of two, so its carry runs through nearly every low bit. The other edges
+  // always pass.
+  function automatic void carry_triangle(ref triangle_t t, input int w, int e, bit scaled);
+    int     qx;
+    int     qy;
+    int     range;
+    longint xc;
+    longint yc;
+    longint value;
+    qx = 8 * (4 * pick(0, 127) + (w & 3)) + pick(0, 7);
+    qy = 8 * (4 * pick(0, 127) + (w >> 2)) + pick(0, 7);
+    range = scaled ? 1 << pick(1, 8) : 3;
+    for (int k = 0; k < 3; k++) begin
+      t.a[k] = 0;
+      t.b[k] = 0;
+      t.c[k] = 1;
+    end
+    t.a[e] = (chance(50) ? 1 : -1) * longint'(pick(1, range));
+    t.b[e] = (chance(50) ? 1 : -1) * longint'(pick(1, range));
+    xc = 256 * longint'(2 * qx + 1);
+    yc = 256 * longint'(2 * qy + 1);
+    value = longint'(pick(0, 171 * range - 1)) - (t.a[e] * xc + t.b[e] * yc);
+    t.c[e] = top_or_left(t.a[e], t.b[e]) ? value : value + 1;
+    t.x0 = 2 * qx - pick(0, 2);
+    t.y0 = 2 * qy - pick(0, 2);
+    t.x1 = 2 * qx + 1 + pick(0, 2);
+    t.y1 = 2 * qy + 1 + pick(0, 2);
+    if (t.x0 < 0) t.x0 = 0;
+    if (t.y0 < 0) t.y0 = 0;
+    if (t.x1 > SCREEN - 1) t.x1 = SCREEN - 1;
+    if (t.y1 > SCREEN - 1) t.y1 = SCREEN - 1;
+    t.tag = new_tag();
+  endfunction
+
   // Every edge multiplied by one factor: the same coverage with larger values.
   function automatic void scale_edges(ref triangle_t t);
     longint largest;
@@ -1040,8 +1076,9 @@ module huacho_rast_tb;
     drain(40000, 1'b0);
   endtask
 
-  // Every walker in turn, small boxes with edges near zero at probes and samples, and
-  // wide boxes whose rows hold many own tiles. Ports are always ready so the traversal is timed.
+  // Every walker in turn, small boxes with edges near zero at probes and samples, wide boxes
+  // whose rows hold many own tiles, and gentle edges whose sample sums carry through their low
+  // bits. Ports are always ready so the traversal is timed.
   task automatic test_stamps(int triangles);
     triangle_t t;
     int w;
@@ -1090,6 +1127,21 @@ module huacho_rast_tb;
       while (link_queue.size() > 4) @(negedge clk);
     end
     drain(20000, 1'b0);
+
+    // sample sums with long carries on every walker and edge, eight and four samples
+    for (code = 2; code >= 1; code--) begin
+      send_config(full_screen(), code);
+      for (int k = 0; k < 8 * code; k++) begin
+        for (int walker = 0; walker < 16; walker++) begin
+          for (int e = 0; e < 3; e++) begin
+            carry_triangle(t, walker, e, k % 4 == 3);
+            send_triangle(t);
+            while (link_queue.size() > 4) @(negedge clk);
+          end
+        end
+      end
+      drain(20000, 1'b0);
+    end
   endtask
 
   // Every walker in turn, triangles with small gradients across a few of its tile rows, so that
