@@ -10,12 +10,12 @@ CHECK_WALKER_CONFIG ?= $(CHECKS_ROOT)/flow/rast_walker/config.mk
 
 CASES = $(CHECKS_WORK)/cases
 
-.PHONY: checks checks-fail check-scan-walker check-scan-top check-reset check-vt check-util check-channels check-flat \
+.PHONY: checks checks-fail check-scan-walker check-scan-top check-scan-top-fails check-reset check-vt check-util check-channels check-flat \
         check-scan-fails check-reset-fails check-vt-fails check-util-fails check-channels-fails check-flat-fails
 
 checks: check-scan-walker check-scan-top check-reset check-vt check-util check-channels check-flat
 
-checks-fail: check-scan-fails check-reset-fails check-vt-fails check-util-fails check-channels-fails check-flat-fails
+checks-fail: check-scan-fails check-scan-top-fails check-reset-fails check-vt-fails check-util-fails check-channels-fails check-flat-fails
 
 # SCAN SHIFT
 check-scan-walker:
@@ -23,8 +23,19 @@ check-scan-walker:
 	  --out $(CHECKS_WORK)/scan/rast_walker
 
 check-scan-top:
-	$(PYTHON) $(CHECKS_ROOT)/scripts/scan_shift.py --level huacho_rast --odb $(CHECK_TOP_ODB) \
-	  --walker-odb $(CHECK_WALKER_ODB) --out $(CHECKS_WORK)/scan/huacho_rast
+	$(PYTHON) $(CHECKS_ROOT)/scripts/top_scan_shift.py --odb $(CHECK_TOP_ODB) --walker-odb $(CHECK_WALKER_ODB) \
+	  --out $(CHECKS_WORK)/scan/huacho_rast
+
+# Two neighbouring flops of the top's chain 8 trade places in its netlist.
+check-scan-top-fails:
+	mkdir -p $(CASES)/top_scan
+	$(PYTHON) $(CHECKS_ROOT)/scripts/top_scan_shift.py --odb $(CHECK_TOP_ODB) --walker-odb $(CHECK_WALKER_ODB) \
+	  --trace-only --out $(CASES)/top_scan/trace > $(CASES)/top_scan/trace.log
+	$(PYTHON) $(CHECKS_ROOT)/tests/cases/top_scan_flops_swapped.py $(CASES)/top_scan/trace/huacho_rast.v \
+	  $(CASES)/top_scan/trace/huacho_rast.trace $(CASES)/top_scan/huacho_rast_swapped.v
+	! $(PYTHON) $(CHECKS_ROOT)/scripts/top_scan_shift.py --odb $(CHECK_TOP_ODB) --walker-odb $(CHECK_WALKER_ODB) \
+	  --netlist $(CASES)/top_scan/huacho_rast_swapped.v --out $(CASES)/top_scan/run > $(CASES)/top_scan/swapped.log
+	grep 'FAIL chain scan_in\[8\], .* flops hold the wrong bit' $(CASES)/top_scan/swapped.log
 
 # Two neighbouring flops of chain 0 trade places in the netlist, which keeps the chain's length and polarity, so only
 # the snapshot of every flop can find it.

@@ -165,6 +165,7 @@ set scan_flops 0
 set plain_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master isBlock]} continue
   if {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"} {
     incr scan_flops
   } elseif {[$master isSequential] && ![regexp {^(ICG|DLL|DHL)} [$master getName]]} {

@@ -1,0 +1,165 @@
+source $::env(TOP_SCRIPTS)/top_geometry.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set band [expr {round(2.16 * $dbu)}]
+set geometry [top_geometry]
+lassign [dict get $geometry spine] spine_x0 - spine_x1 -
+set foot_height [dict get $geometry foot_height]
+set spine_middle [expr {($spine_x0 + $spine_x1) / 2}]
+
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {block inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# The flops of one leg in bands 2.16 um deep across its direction of travel, each band crossed the other way from the
+# one before.
+proc leg_order {flops direction band} {
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop x y inst
+    switch $direction {
+      north { set along $y; set across $x }
+      south { set along [expr {-$y}]; set across $x }
+      east  { set along $x; set across $y }
+      west  { set along [expr {-$x}]; set across $y }
+    }
+    set slot [expr {int(floor(double($along) / $band))}]
+    lappend keyed [list $slot [expr {$slot % 2 ? -$across : $across}] $inst]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+}
+
+# SCAN FLOPS BY PLACE
+set spine_west {}
+set spine_east {}
+set foot {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[[$inst findITerm SI] getNet] ne "NULL"} {
+    utl::error FLW 790 "top scan stitch: [$inst getName] is already on a chain."
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$y < $foot_height} {
+    lappend foot [list $x $y $inst]
+  } elseif {$x < $spine_middle} {
+    lappend spine_west [list $x $y $inst]
+  } else {
+    lappend spine_east [list $x $y $inst]
+  }
+}
+
+# CHAINS
+# Chain 8 takes the west half of the spine and the west end of the foot, chain 9 the east half of the spine and the
+# rest of the foot. The foot is divided where both chains come out equal. The ports sit on the south edge below the
+# spine, so each chain runs out and back: chain 8 goes west along the foot's lower half, east along its upper half,
+# up the west lane of its spine half and down the east lane, and chain 9 goes up and down its spine half, then east
+# along the foot's upper half and back west along its lower half.
+set foot [lsort -integer -index 0 $foot]
+set total [expr {[llength $foot] + [llength $spine_west] + [llength $spine_east]}]
+set west_count [expr {max(0, min([llength $foot], $total / 2 - [llength $spine_west]))}]
+set foot_west [lrange $foot 0 [expr {$west_count - 1}]]
+set foot_east [lrange $foot $west_count end]
+
+# Each part is halved by count, not by area. The spine's flops sit in clusters beside each walker's port, so both
+# lanes then pass every cluster and no link runs the height of the arm.
+proc split_flops {flops index} {
+  set sorted [lsort -integer -index $index $flops]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+lassign [split_flops $foot_west 1] foot_west_lower foot_west_upper
+lassign [split_flops $foot_east 1] foot_east_lower foot_east_upper
+lassign [split_flops $spine_west 0] spine_west_up spine_west_down
+lassign [split_flops $spine_east 0] spine_east_up spine_east_down
+
+set chains [dict create]
+dict set chains 8 [concat \
+  [leg_order $foot_west_lower west $band] [leg_order $foot_west_upper east $band] \
+  [leg_order $spine_west_up north $band] [leg_order $spine_west_down south $band]]
+dict set chains 9 [concat \
+  [leg_order $spine_east_up north $band] [leg_order $spine_east_down south $band] \
+  [leg_order $foot_east_upper east $band] [leg_order $foot_east_lower west $band]]
+
+# STITCH
+set latch_master [$db findMaster DLLx1_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
+set inverter_master [$db findMaster INVx1_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
+set core [$block getCoreArea]
+set stitched 0
+dict for {chain order} $chains {
+  set input "scan_in\[$chain\]"
+  set output "scan_out\[$chain\]"
+  set pin_box [lindex [[lindex [[$block findBTerm $input] getBPins] 0] getBoxes] 0]
+  set last_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set last_y [$pin_box yMin]
+  set wire 0
+  set longest 0
+  set net [port_net $block $input]
+  foreach inst $order {
+    [$inst findITerm SI] connect $net
+    set net [output_net $block $inst QN]
+    lassign [[$inst findITerm SI] getAvgXY] - x y
+    set hop [expr {abs($x - $last_x) + abs($y - $last_y)}]
+    set wire [expr {$wire + $hop}]
+    set longest [expr {max($longest, $hop)}]
+    set last_x $x
+    set last_y $y
+  }
+
+  # SDFH drives the inverse of what it samples, so a chain with an odd number of flops gets one inverter ahead of its
+  # latch, and the chain passes its data to scan_out unchanged.
+  set odd [expr {[llength $order] % 2}]
+  if {$odd} {
+    set inverter [odb::dbInst_create $block $inverter_master "scan_polarity_$chain"]
+    [$inverter findITerm A] connect $net
+    set net [odb::dbNet_create $block "scan_polarity_${chain}_out"]
+    [$inverter findITerm Y] connect $net
+  }
+
+  # The lockup latch is open while the clock is low, so the bit at scan_out changes half a cycle after the edge. It
+  # shares the last flop's clock net to keep the two on one branch of the tree.
+  set last [lindex $order end]
+  set latch [odb::dbInst_create $block $latch_master "scan_lockup_$chain"]
+  [$latch findITerm D] connect $net
+  [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+  [$latch findITerm Q] connect [port_net $block $output]
+  set pin_box [lindex [[lindex [[$block findBTerm $output] getBPins] 0] getBoxes] 0]
+  set latch_x [expr {([$pin_box xMin] + [$pin_box xMax] - [$latch_master getWidth]) / 2}]
+  $latch setLocation $latch_x [$core yMin]
+  $latch setPlacementStatus PLACED
+  if {$odd} {
+    $inverter setLocation [expr {$latch_x - [$inverter_master getWidth]}] [$core yMin]
+    $inverter setPlacementStatus PLACED
+  }
+  set wire [expr {$wire + abs($latch_x - $last_x) + abs([$core yMin] - $last_y) + abs([$pin_box xMin] - $latch_x)}]
+  incr stitched [llength $order]
+  utl::info FLW 791 [format "top scan chain %d: %s, %d flops%s, scan_lockup_%d, %s, %.0f um from pin to pin,\
+    longest hop %.0f um." $chain $input [llength $order] [expr {$odd ? ", scan_polarity_$chain" : ""}] $chain $output \
+    [ord::dbu_to_microns $wire] [ord::dbu_to_microns $longest]]
+}
+if {$stitched != $total} {
+  utl::error FLW 792 "top scan stitch: $stitched of $total scan flops are on a chain."
+}
+
+# SUPPLY
+# The latches and inverters came after the grid, so they join its nets here.
+global_connect
