@@ -19,8 +19,9 @@ WALKER_PLACED_ODB = $(WALKER_RESULTS)/3_place.odb
 WALKER_SCRIPTS    = $(WALKER_ROOT)/flow/scripts
 WALKER_CHECK      = openroad -no_init -no_splash -exit -threads $(WALKER_CORES) $(WALKER_ROOT)/scripts/check_floorplan.tcl
 
-.PHONY: walker-synth walker-floorplan walker-gp walker-place walker-timing walker-gate walker-check \
-        walker-check-fails walker-gate-fails walker-abstract ci-walker walker-clean
+.PHONY: walker-synth walker-floorplan walker-gp walker-place walker-cts walker-grt walker-route walker-eco walker-final \
+        walker-timing walker-report walker-gate walker-check walker-check-fails walker-gate-fails walker-abstract \
+        walker-views walker-views-check walker-views-fails ci-walker walker-clean
 
 # STAGES
 walker-synth:
@@ -35,9 +36,37 @@ walker-gp:
 walker-place:
 	$(WALKER_ORFS) place
 
+walker-cts:
+	$(WALKER_ORFS) cts
+
+walker-grt:
+	$(WALKER_ORFS) grt
+
+walker-route:
+	$(WALKER_ORFS) route
+
+# Buffers between the lockup latches and scan_out on the routed walker. The result replaces 5_route.odb, so the
+# final stage runs again from it, and 5_3_fillcell.odb keeps the walker as routed.
+walker-eco:
+	$(WALKER_ORFS) run RUN_SCRIPT=$(WALKER_SCRIPTS)/walker_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(WALKER_RESULTS)/5_4_eco.odb $(WALKER_RESULTS)/5_route.odb
+
+# Fill, the final report with OpenRCX parasitics (6_final.spef) and the merged GDS.
+walker-final:
+	$(WALKER_ORFS) finish
+
 # REPORTS AND CHECKS
 walker-timing:
 	$(WALKER_ORFS) run RUN_SCRIPT=$(WALKER_SCRIPTS)/walker_timing.tcl RUN_LOG_NAME_STEM=3_timing WALKER_STAGE=3_place
+
+# Slack, insertion and skew of a stage after the tree, one corner a session (WALKER_STAGE, default 4_cts).
+walker-report:
+	for corner in slow fast; do \
+	  $(WALKER_ORFS) run RUN_SCRIPT=$(WALKER_SCRIPTS)/walker_report.tcl \
+	    RUN_LOG_NAME_STEM=$(or $(WALKER_STAGE),4_cts)_report_$$corner WALKER_STAGE=$(or $(WALKER_STAGE),4_cts) \
+	    WALKER_REPORT_CORNER=$$corner WALKER_REPORT_SDC=$(or $(WALKER_REPORT_SDC),$(WALKER_ROOT)/constraints/rast_walker_func.sdc) \
+	    || exit 1; \
+	done
 
 walker-gate:
 	$(WALKER_ORFS) run RUN_SCRIPT=$(WALKER_SCRIPTS)/walker_gate.tcl RUN_LOG_NAME_STEM=3_gate WALKER_STAGE=3_3_place_gp
@@ -72,11 +101,32 @@ ci-walker:
 
 # VIEWS
 # One session for each corner, since a session with several corners gives every view the slow clock-to-output.
-walker-abstract:
-	for corner in slow typical fast; do \
+walker_views = for corner in slow typical fast; do \
 	  $(WALKER_ORFS) run RUN_SCRIPT=$(WALKER_SCRIPTS)/walker_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-	    WALKER_STAGE=$(or $(WALKER_VIEW_STAGE),3_place) WALKER_VIEW_CORNER=$$corner WALKER_VIEWS=$(WALKER_VIEWS) || exit 1; \
+	    WALKER_STAGE=$(1) WALKER_VIEW_CORNER=$$corner WALKER_VIEWS=$(WALKER_VIEWS) || exit 1; \
 	done
+
+walker-abstract:
+	$(call walker_views,$(or $(WALKER_VIEW_STAGE),3_place))
+
+# The views of the routed walker, and its pins held to the floorplan once more.
+walker-views:
+	$(call walker_views,6_final)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) walker-check WALKER_STAGE=6_final
+
+# Each view against the routed netlist with its parasitics, port path by port path, at SS, TT and FF.
+WALKER_COMPARE = $(WALKER_ORFS) run RUN_SCRIPT=$(WALKER_ROOT)/scripts/compare_walker_views.tcl WALKER_RESULTS=$(WALKER_RESULTS)
+
+walker-views-check:
+	$(WALKER_COMPARE) RUN_LOG_NAME_STEM=views_check WALKER_VIEWS=$(WALKER_VIEWS) WALKER_COMPARE_DIR=$(WALKER_WORK)/views_check
+
+# The comparison must reject a slow view whose quad_valid clock-to-output is 30 ps long, and name that port.
+walker-views-fails:
+	tclsh $(WALKER_ROOT)/tests/cases/walker_view_skewed.tcl $(WALKER_VIEWS)/rast_walker_ss.lib \
+	  $(WALKER_WORK)/views_skewed/rast_walker_ss.lib
+	! ($(WALKER_COMPARE) RUN_LOG_NAME_STEM=views_check_fails WALKER_VIEWS=$(WALKER_WORK)/views_skewed \
+	  WALKER_COMPARE_CORNERS=slow WALKER_COMPARE_DIR=$(WALKER_WORK)/views_check_fails)
+	grep 'FAIL quad_valid slow: rise max clock' $(WALKER_WORK)/logs/asap7/rast_walker/base/views_check_fails.log
 
 walker-clean:
 	rm -rf $(WALKER_WORK) $(WALKER_CI_WORK)

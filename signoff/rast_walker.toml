@@ -80,3 +80,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops, lockup latches and chains are added in the layout"
+
+# LOCKUP LATCHES
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain leaves through a latch that is open while clk is low, so the next walker's first scan flip-flop takes the bit half a cycle after the edge"

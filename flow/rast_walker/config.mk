@@ -39,3 +39,17 @@ export POST_PDN_TCL = $(WALKER_ROOT)/flow/scripts/walker_pins.tcl
 # PLACEMENT
 export PLACE_DENSITY         = 0.64
 export POST_GLOBAL_PLACE_TCL = $(WALKER_ROOT)/flow/scripts/scan_stitch.tcl
+
+# CLOCK TREE
+# The tree is built of BUFx12 alone and estimated on M5. Timing is repaired in our own hook once the constraints have
+# been read against the built tree, and hold gets a margin for the flat top, where it reads a few ps worse.
+export LAYER_PARASITICS_FILE  = $(WALKER_ROOT)/flow/scripts/walker_rc.tcl
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_SL
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(WALKER_ROOT)/flow/scripts/walker_cts.tcl
+export WALKER_REPAIR_SDC      = $(WALKER_ROOT)/constraints/rast_walker_flow.sdc
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 15
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(WALKER_ROOT)/flow/scripts/walker_final.tcl

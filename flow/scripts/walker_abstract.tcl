@@ -8,14 +8,21 @@ set suffix [dict get {slow ss typical tt fast ff} $corner]
 foreach library $::env([dict get $libraries $corner]) {
   read_liberty $library
 }
-read_db $::env(RESULTS_DIR)/$::env(WALKER_STAGE).odb
+set stage $::env(WALKER_STAGE)
+read_db $::env(RESULTS_DIR)/$stage.odb
 
 # CONSTRAINTS
-# Read without drivers, and with the clock's source latency at zero, since the top supplies both.
+# Read without drivers, and with the clock's source latency at zero, since the top supplies both. From the tree on,
+# clocks are propagated, and the routed walker is timed on its OpenRCX parasitics.
 set ::walker_view 1
+set ::clock_tree_built [regexp {^[456]_} $stage]
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+source $::env(LAYER_PARASITICS_FILE)
+if {[string match 6_* $stage]} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 # VIEWS
