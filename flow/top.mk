@@ -19,8 +19,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # Reports, pictures and checks read what the last top-place left, so that
 # a changed RTL file does not start the flow again underneath them.
-.PHONY: top-synth top-floorplan top-place top-report top-image top-floorplan-check \
-        top-floorplan-check-fails top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-gds top-report top-image \
+        top-floorplan-check top-floorplan-check-fails top-clean
 
 top-synth:
 	$(TOP_ORFS) synth
@@ -30,6 +30,21 @@ top-floorplan: top-synth
 
 top-place: top-floorplan
 	$(TOP_ORFS) place
+
+# Later stages start from the database that the stage before left, and do
+# not look back at its inputs, so that walker views written from the routed
+# walker can replace the placed ones without placing the top again.
+top-cts:
+	$(TOP_ORFS) do-cts
+
+top-grt:
+	$(TOP_ORFS) do-5_1_grt
+
+top-route:
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-gds:
+	$(TOP_ORFS) do-finish do-gds
 
 $(TOP_SYNTH_NETLIST):
 	$(TOP_ORFS) synth

@@ -359,38 +359,44 @@ result [expr { $order_ok && [dict size $port_span] > 0 }] quad_port_order \
   "[dict size $port_span] quad ports west to east in port order"
 
 # FENCES
-# One fence beside each walker in the spine for its stage, one in the foot
-# under each quad port for its merge, and every member inside its fence.
+# Global placement fences each spine stage beside its walker and each port
+# merge in the foot under its pins, and the flow lifts the fences afterwards.
+# Their boxes stay on the block, and every synthesized cell of the module
+# must still lie in its box, give or take what legalization moves. Buffers
+# that repair adds carry the module's name too, under the resizer's own
+# names (place123, wire123, load_slew123), and are left out, because they
+# serve the long wires out of the fence.
+set fence_margin [ord::microns_to_dbu 5.0]
 set spine_fences 0
 set foot_fences 0
-set strays 0
-foreach region [$block getRegions] {
-  set boxes [$region getBoundaries]
-  foreach group [$region getGroups] {
-    foreach inst [$group getInsts] {
-      set inside 0
-      set ibox [$inst getBBox]
-      foreach box $boxes {
-        if { [$ibox xMin] >= [$box xMin] && [$ibox xMax] <= [$box xMax] && [$ibox yMin] >= [$box yMin] && [$ibox yMax] <= [$box yMax] } {
-          set inside 1
-        }
-      }
-      if { !$inside && [$inst isPlaced] } {
-        incr strays
-      }
-    }
+set strays {}
+set members 0
+foreach property [odb::dbProperty_getProperties $block] {
+  if { ![string match "top_fence *" [$property getName]] } {
+    continue
   }
-  foreach box $boxes {
-    if { [$box xMin] >= $west_x1 && [$box xMax] <= $east_x0 && [$box yMin] >= $column_y0 } {
-      incr spine_fences
-    } elseif { [$box yMax] <= $column_y0 && [$box xMax] <= $east_x1 } {
-      incr foot_fences
+  lassign [[odb::dbStringProperty_find $block [$property getName]] getValue] prefix x0 y0 x1 y1
+  if { $x0 >= $west_x1 && $x1 <= $east_x0 && $y0 >= $column_y0 } {
+    incr spine_fences
+  } elseif { $y1 <= $column_y0 && $x1 <= $east_x1 } {
+    incr foot_fences
+  }
+  foreach inst [$block getInsts] {
+    if { [string first "$prefix/" [$inst getName]] != 0
+         || [regexp {/[a-z_]+[0-9]+$} [$inst getName]] } {
+      continue
+    }
+    incr members
+    set box [$inst getBBox]
+    if { [$box xMin] < $x0 - $fence_margin || [$box xMax] > $x1 + $fence_margin
+         || [$box yMin] < $y0 - $fence_margin || [$box yMax] > $y1 + $fence_margin } {
+      lappend strays [$inst getName]
     }
   }
 }
 set ports [dict size $port_span]
-result [expr { $spine_fences == $count && $foot_fences == $ports && $strays == 0 }] fences \
-  "$spine_fences spine fences for $count walkers, $foot_fences foot fences for $ports ports, $strays members outside"
+result [expr { $spine_fences == $count && $foot_fences == $ports && [llength $strays] == 0 }] fences \
+  "$spine_fences spine fences for $count walkers, $foot_fences foot fences for $ports ports, [llength $strays] of $members cells more than [um $fence_margin] um outside [lrange $strays 0 2]"
 
 # UTILIZATION
 set row_area 0.0

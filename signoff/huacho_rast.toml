@@ -1,10 +1,17 @@
 include = "signoff/huacho_rast.limits.toml"
 design = "designs/huacho_rast.json"
 
+# The flow's folder and the walker's views can be moved with -D, as the
+# flow's TOP_WORK and WALKER_VIEWS can.
+[vars]
+top_results = "build/flow/huacho_rast/results/asap7/huacho_rast/base"
+walker_views = "build/flow/rast_walker/views"
+walker_gds = "build/flow/rast_walker/results/asap7/rast_walker/base/6_final.gds"
+
 [files]
-synth = "build/flow/huacho_rast/results/asap7/huacho_rast/base/1_2_yosys.v"
-odb = "build/flow/huacho_rast/results/asap7/huacho_rast/base/6_final.odb"
-gds = "build/flow/huacho_rast/results/asap7/huacho_rast/base/6_final.gds"
+synth = "$top_results/1_2_yosys.v"
+odb = "$top_results/6_final.odb"
+gds = "$top_results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -16,9 +23,9 @@ sdc = ["constraints/huacho_rast_shift.sdc"]
 
 [[macro]]
 name = "rast_walker"
-lef = "build/flow/rast_walker/views/rast_walker.lef"
-gds = "build/flow/rast_walker/results/asap7/rast_walker/base/6_final.gds"
-lib = { slow = "build/flow/rast_walker/views/rast_walker_ss.lib", typical = "build/flow/rast_walker/views/rast_walker_tt.lib", fast = "build/flow/rast_walker/views/rast_walker_ff.lib" }
+lef = "$walker_views/rast_walker.lef"
+gds = "$walker_gds"
+lib = { slow = "$walker_views/rast_walker_ss.lib", typical = "$walker_views/rast_walker_tt.lib", fast = "$walker_views/rast_walker_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

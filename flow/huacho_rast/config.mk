@@ -23,6 +23,8 @@ export WALKER_SLOW_LIB ?= $(WALKER_VIEWS)/rast_walker_ss.lib
 export WALKER_FAST_LIB ?= $(WALKER_VIEWS)/rast_walker_ff.lib
 export ADDITIONAL_LEFS = $(WALKER_LEF)
 export ADDITIONAL_LIBS = $(WALKER_SLOW_LIB)
+WALKER_GDS ?= $(PROJECT_ROOT)/build/flow/rast_walker/results/asap7/rast_walker/base/6_final.gds
+export ADDITIONAL_GDS = $(WALKER_GDS)
 export SYNTH_BLACKBOXES = rast_walker
 
 # SYNTHESIS
@@ -53,7 +55,7 @@ export MACRO_ROWS_HALO_Y = 0.54
 
 export PRE_FLOORPLAN_TCL = $(TOP_SCRIPTS)/top_floorplan.tcl
 export FOOTPRINT_TCL = $(TOP_SCRIPTS)/top_pins.tcl
-export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/top_outline.tcl
+export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/top_post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_SCRIPTS)/top_macros.tcl
 export PDN_TCL = $(TOP_SCRIPTS)/top_pdn.tcl
 
@@ -72,12 +74,37 @@ export PLACE_DENSITY = 0.45
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_regions.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_notch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_post_global_place.tcl
 export TOP_FENCE_DENSITY = 0.5
+# The resizer puts repeaters of the long spine wires on their straight line,
+# which can cross a walker. The nearest rows are then the spine's, up to a
+# walker's width away, beyond the legalizer's default reach of 27 um.
+export TOP_DETAIL_PLACEMENT_ARGS = -max_displacement {110 30}
+export DETAIL_PLACEMENT_ARGS = $(TOP_DETAIL_PLACEMENT_ARGS)
+export POST_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/top_place_repair.tcl
+
+# CLOCK TREE
+# The trunk from clk to the walker pins and to the register taps is built
+# in top_clock_trunk.tcl. The tree builder then makes the trees below the
+# taps alone, and top_cts.tcl delays each tap to the walkers' registers
+# before timing repair.
+export LAYER_PARASITICS_FILE = $(TOP_SCRIPTS)/top_rc.tcl
+export TOP_CLOCK_PORT = clk
+export TOP_CLOCK_BUFFER = BUFx16f_ASAP7_75t_SL
+export TOP_CLOCK_REPEATER_SPACING = 150
+export TOP_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
+export TOP_CLOCK_DELAY_STEP = 25
+export TOP_CLOCK_GATE_CELLS = ICG*
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
+export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_clock_trunk.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_SCRIPTS)/top_cts.tcl
+export TOP_REPAIR_SDC = $(PROJECT_ROOT)/constraints/huacho_rast_flow.sdc
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_grt.tcl
 
 # REPAIR
 export HOLD_SLACK_MARGIN = 15

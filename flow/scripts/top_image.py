@@ -1,3 +1,5 @@
+import os
+
 import pya
 
 options = pya.LoadLayoutOptions()
@@ -21,9 +23,10 @@ for instance in top.each_inst():
     if instance.cell.name == "rast_walker":
         top.shapes(walker_layer).insert(instance.bbox())
 
-# Congested gcells of a global route, when its report is given
+# Congested gcells of a global route. The router writes no report when
+# nothing is congested.
 marker_layer = layout.layer(pya.LayerInfo(101, 0, "CONGESTION"))
-if globals().get("congestion"):
+if globals().get("congestion") and os.path.exists(congestion):
     scale = 1.0 / layout.dbu
     for line in open(congestion):
         if line.strip().startswith("bbox"):

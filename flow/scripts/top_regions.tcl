@@ -28,13 +28,15 @@ proc top_port_module { bterm } {
   return ""
 }
 
-# An exclusive fence for every cell of one module instance
+# An exclusive fence for every cell of one module instance. Its box stays on
+# the block as a property after the fence is lifted, for the floorplan check.
 proc top_fence { name prefix x0 y0 x1 y1 } {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region $x0 $y0 $x1 $y1
   set group [odb::dbGroup_create $region $name]
+  odb::dbStringProperty_create $block "top_fence $name" [list $prefix $x0 $y0 $x1 $y1]
   set members 0
   foreach cell [$block getInsts] {
     if { [string first "$prefix/" [$cell getName]] == 0 } {
@@ -70,7 +72,7 @@ set density $::env(TOP_FENCE_DENSITY)
 # The placer counts every placement blockage into the area of each fence,
 # wherever the blockage lies, and then cannot place the fence. The notch's
 # blockage is lifted for global placement, where the notch has no rows
-# anyway, and top_notch.tcl puts it back.
+# anyway, and top_post_global_place.tcl puts it back.
 lassign [dict get $geometry notch] notch_x0 notch_y0 notch_x1 notch_y1
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]

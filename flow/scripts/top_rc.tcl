@@ -1,0 +1,6 @@
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# CLOCK WIRES
+# The trunk and the trees below the taps are routed on M4 to M7, so clock wires are
+# estimated as M5 (19 ohm/um) and not at the platform's 51 ohm/um.
+set_wire_rc -clock -layer M5
