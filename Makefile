@@ -4,20 +4,24 @@ SIGNOFF ?= env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff
 PYTHON ?= python3
 SIGNOFF_CORES ?= 4
 
-.PHONY: ci ci-walker-bench ci-top-bench ci-model ci-walker-flow ci-top-synth lock model signoff clean
+.PHONY: ci ci-walker-bench ci-top-bench ci-top-coverage ci-model ci-walker-flow ci-top-synth lock model signoff clean
 
 # CI
-# The function checks and the flows are independent, so CI runs them side by side (make -j3 ci).
-ci: lock ci-walker-bench ci-top-bench ci-model ci-walker-flow ci-top-synth
+# The function checks and the flows are independent, so CI runs them side by side (make -j4 ci).
+ci: lock ci-walker-bench ci-top-bench ci-top-coverage ci-model ci-walker-flow ci-top-synth
 
 lock:
 	$(SIGNOFF) lock
 
 ci-walker-bench:
-	$(SIGNOFF) run signoff/rast_walker.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/rast_walker.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES)
 
 ci-top-bench:
 	$(SIGNOFF) run signoff/huacho_rast.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES)
+
+# The top's coverage takes as long as its mutants, so it runs beside them in a folder of its own.
+ci-top-coverage:
+	$(SIGNOFF) run signoff/huacho_rast.toml --only coverage -j $(SIGNOFF_CORES) --out build/signoff/huacho_rast_coverage
 
 ci-model:
 	$(PYTHON) model/rast_model.py check
@@ -38,9 +42,31 @@ model:
 	$(PYTHON) model/rast_model.py latency
 
 # SIGN-OFF
-signoff:
-	$(SIGNOFF) run signoff/rast_walker.toml
-	$(SIGNOFF) run signoff/huacho_rast.toml
+# Every level from the sources to GDS, then sign-off and the project's own checks. Each check runs even when one
+# before it fails (make -k signoff), and make still ends non-zero on any failure.
+SIGNOFF_JOBS ?= 8
+
+.PHONY: gds-walker gds-top signoff-walker signoff-top signoff-checks
+
+gds-walker:
+	$(MAKE) -j1 -f flow/flow.mk walker-place walker-cts walker-grt walker-route walker-eco walker-final walker-views \
+	  WALKER_CORES=$(SIGNOFF_JOBS)
+
+gds-top: gds-walker
+	$(MAKE) -j1 -f flow/top.mk top-place top-cts top-grt top-route top-gds TOP_CORES=$(SIGNOFF_JOBS)
+
+signoff-walker: gds-walker
+	$(SIGNOFF) run signoff/rast_walker.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: gds-top
+	$(SIGNOFF) run signoff/huacho_rast.toml -j $(SIGNOFF_JOBS)
+
+signoff-checks: gds-top
+	$(MAKE) -j1 -f flow/flow.mk walker-views-check walker-views-fails walker-check-fails walker-gate-fails
+	$(MAKE) -j1 -f flow/top.mk top-floorplan-check top-floorplan-check-fails
+	$(MAKE) -j1 -f flow/checks.mk checks checks-fail
+
+signoff: signoff-walker signoff-top signoff-checks
 
 clean:
 	rm -rf build/flow build/signoff

@@ -86,7 +86,7 @@ Second reading
      - The walker's clock gate stays shut during reset, so a stack-valid bit that powers up set behind it is never cleared and the first triangle resumes from a stale position.
      - serious
      - The gate also opens while the walker's reset is asserted, and its test enable is ``scan_en``.
-     - walker bench ``test=reset``; gate-level runs from random and all-ones starts (signoff gatesim), not run yet
+     - walker bench ``test=reset``; gate-level runs from four starts (signoff gatesim), passed on the synthesized and the routed walker
    * - S2
      - ``idle`` was undefined. Formed from the walkers' idle pins and the top's empty flags, it rises while a triangle for a row 7 walker is still in the broadcast chain.
      - serious

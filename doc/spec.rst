@@ -437,8 +437,14 @@ skew block-wide                       100 ps  walker pins within 25 ps
 ===================================== ======= ================================
 
 These are measured on the flat layout by the project's own scripts, since
-the sign-off command counts only one level's registers. The clock trees are
-not built in the first layout.
+the sign-off command counts only one level's registers.
+
+The routed walker meets its share with 232 ps of insertion and 25 ps of
+skew at SS. The top's trunk does not yet meet its 250 ps. Its repeaters on
+M5 to M7 cost about 0.43 ps per um at SS, and the farthest walker clock pin
+lies 886 um from ``clk``, so the walker pins see the clock at about 500 ps.
+A trunk on wider upper-metal wires is needed to bring the block within
+595 ps.
 
 Power grid
 ----------
@@ -461,3 +467,13 @@ lockup latch at each chain's end. ASAP7's scan flip-flops have only an
 inverted output, so a chain with an odd number of flip-flops gets one
 inverter at its end and every chain passes its data unchanged. The scan
 ports stand in the RTL with their outputs tied low.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 042cd5c, the walker RTL that was taken to GDS.
+Every later RTL change cites the report, review finding or failing test
+that needs it. The mutant analysis found terms in ``walker_step`` that no
+input can select (two of the five upper sign candidates, and a stack flag
+that always equals ``down_valid``). They are the first such change, once
+the walker is taken to GDS again.

@@ -19,7 +19,7 @@ WALKER_PLACED_ODB = $(WALKER_RESULTS)/3_place.odb
 WALKER_SCRIPTS    = $(WALKER_ROOT)/flow/scripts
 WALKER_CHECK      = openroad -no_init -no_splash -exit -threads $(WALKER_CORES) $(WALKER_ROOT)/scripts/check_floorplan.tcl
 
-.PHONY: walker-synth walker-floorplan walker-gp walker-place walker-cts walker-grt walker-route walker-eco walker-final \
+.PHONY: walker-synth walker-floorplan walker-image walker-gp walker-place walker-cts walker-grt walker-route walker-eco walker-final \
         walker-timing walker-report walker-gate walker-check walker-check-fails walker-gate-fails walker-abstract \
         walker-views walker-views-check walker-views-fails ci-walker walker-clean
 
@@ -56,6 +56,11 @@ walker-final:
 	$(WALKER_ORFS) finish
 
 # REPORTS AND CHECKS
+# The README's picture is the final report's view of the routed walker, scaled down with ImageMagick.
+walker-image:
+	convert $(WALKER_WORK)/reports/asap7/rast_walker/base/final_all.webp.png -resize 420x -colors 64 -strip \
+	  $(WALKER_ROOT)/doc/rast_walker_route.png
+
 walker-timing:
 	$(WALKER_ORFS) run RUN_SCRIPT=$(WALKER_SCRIPTS)/walker_timing.tcl RUN_LOG_NAME_STEM=3_timing WALKER_STAGE=3_place
 

@@ -1,12 +1,13 @@
 Runs
 ====
 
-One row for each run that decided something. Timing is at the slow corner
-(SS, 0.63 V, 100 C) in functional mode with placement parasitics and ideal
-clocks, since no clock tree is built yet. Hold with ideal clocks is shown
-for reference only. No run has been routed, so there is no DRC count yet.
-Cells are synthesized cells for the walker and the top's own cells
-(walkers, taps and end caps left out) for the top.
+One row for each run that decided something. Setup is at the slow corner
+(SS, 0.63 V, 100 C) in functional mode. Up to placement it is read with
+placement parasitics and ideal clocks, and hold there is for reference
+only. From the clock tree on, clocks are propagated and hold is at the fast
+corner. Final rows use OpenRCX parasitics. Cells are synthesized cells for
+the walker up to placement and the cells of the database after it, and the
+top's own cells (walkers, taps and end caps left out) for the top.
 
 =========== ======= ================ ========= ========= ======== ========== ====== ======= ================ ===============
 run         level   stage            WNS (ps)  TNS (ns)  hold     overflow   DRC    cells   area             record
@@ -22,9 +23,21 @@ top A       top     global place     -338      -90.8     -7       --         -- 
 top C       top     detailed place   -372.4    -22.3     -7.4     0 (GR)     --     32,821  390.6 x 1017.4   top_place.rst
 top C+      top     place repair     -244.2    -7.4      0.6      --         --     --      390.6 x 1017.4   top_place.rst
 top D       top     global place     -9.7      -0.01     --       --         --     31,066  373.9 x 943.9    top_place_2.rst
+walker v19  walker  detailed place   -40.8     -2.28     -11.2    0.100 (GP) --     56,253  107.4 x 112.3 um walker_route.rst
+walker v19  walker  clock tree       +9.5      0         +13.3    --         --     61,430  107.4 x 112.3 um walker_route.rst
+walker v19  walker  global route     +5.9      0         +14.4    0 (GR)     --     61,782  107.4 x 112.3 um walker_route.rst
+walker v19  walker  final            +9.1      0         +4.0     --         0      61,782  107.4 x 112.3 um walker_route.rst
+walker v19  walker  ECO, final       +9.1      0         +4.3     --         0      61,786  107.4 x 112.3 um walker_route.rst
+top E       top     detailed place   +1.0      0         -7.3     0 (GR)     --     37,321  363.3 x 943.9    top_place_3.rst
+top E       top     clock tree       -22.7     -0.14     -83.3    --         --     49,960  363.3 x 943.9    top_route.rst
+top E       top     global route     +0.5      --        --       0 (GR)     --     --      363.3 x 943.9    top_route.rst
+top F       top     detailed place   -852.7    -5.85     -8.6     0 (GR)     --     40,153  363.3 x 943.9    top_place_4.rst
 =========== ======= ================ ========= ========= ======== ========== ====== ======= ================ ===============
 
 GP is the global placer's final overflow, GR the global router's. The
 walker runs 1 to 4 were made with ``make -f flow/flow.mk walker-place`` and
-the later walker runs with the same target in their own folders. The top
-runs were made with ``make -f flow/top.mk top-place``.
+the later walker runs with the same target in their own folders. Walker v19
+is the RTL of commit 042cd5c taken to GDS with the flow of commit 5871923,
+one make target a stage. The top runs were made with
+``make -f flow/top.mk top-place`` and its later stage targets. Top E has no
+scan flops of its own, top F adds them (the flow of commit d87fe3c).

@@ -8,80 +8,121 @@ each quad with a 32-bit sample mask on eight 144-bit ports, one per shader
 core. The top level (`huacho_rast`) holds the intake, setup, dispatch, the
 broadcast launch, the spine return and the port registers. It has no SRAMs.
 
-![Placed top level](doc/huacho_rast_place.png)
+| routed walker | placed top |
+|---|---|
+| ![Routed walker](doc/rast_walker_route.png) | ![Placed top level](doc/huacho_rast_place.png) |
 
-**Status.** Not signed off. This is the trial netlist: both levels are at
-full size (sixteen walkers) and placed, and the figures below come from
-the runs named in `runs/runs.rst`. The RTL, benches, model, constraints
-and the flow through placement are in place. Clock trees, routing, GDS,
-the hand-off views' comparison with extracted timing and the whole
-`signoff run` are not done yet. Figures are from commit 165b0b7 and its
-runs unless a row says otherwise.
+**Status.** Not signed off. The walker is routed to GDS and its whole
+`signoff run` ends SIGNOFF PASS. The top is placed at full size. Without
+its own scan flops it meets setup there (+1.0 ps at SS); with them, eight
+scan outputs miss by 853 ps and the rest is within 4 ps. Its clock tree is built, but its routing, GDS and
+`signoff run` are not finished, and its clock insertion misses the limit.
+The RTL is frozen at commit 042cd5c. Figures come from the runs named in
+`runs/runs.rst`, made on the RTL of 042cd5c and the flow of the commit
+named in each row.
 
 ## Targets and results
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| fill throughput | at least 60 pixels per clock | 60.85 (top bench `test=fill`); model 62.46 | bench at 165b0b7; `runs/model.rst` | met |
-| walker latency | at most 10 cycles | 9 (walker bench `test=latency`) | bench at 165b0b7 | met |
-| walker placed WNS at SS | within 5% of the period (-50 ps) | -28.4 ps, TNS -1.6 ns | walker v12, `runs/runs.rst` | met at placement |
-| top placed WNS at SS | within 5% of the period (-50 ps) | -9.7 ps after global placement and repair; detailed placement failed | top D, `runs/top_place_2.rst` | open |
-| walker cells | 26,000 estimated, 52,000 planned size | 62,018 synthesized | walker v12 | over the planned size |
-| top cells | 16,000 estimated, 32,000 planned size | 31,066 synthesized | top D | under |
-| walker utilization | 58% | 58% at the floorplan, 60% placed | walker v12 | met |
-| global route overflow, top | none | 0 | top C, `runs/top_place.rst` | met |
-| mutants | 85% of 30, 70% of 20 | walker 96.7% and 100%; top 86.7% and 100% (four survivors in walker logic seen from the top) | CI dry run of 165b0b7 | met, survivors need better tests |
-| clock insertion, skew | 350 / 595 ps, 80 / 100 ps | not built | -- | open |
-| SLVT share | at most 32% | walker 26.7% at synthesis | walker v12 | not measured placed |
-| static IR drop | 3% per rail (top 2.0, walker 1.0) | not analysed | -- | open |
-| Liberty views against extraction | within 10 ps | not compared | -- | open |
-| setup and hold in every mode, DRC, LVS | signoff | not run | -- | open |
+| fill throughput | at least 60 pixels per clock | 60.85 (top bench `test=fill`); model 62.46 | bench at 74a6712 | met |
+| walker latency | at most 10 cycles | 9 (walker bench) | bench at 74a6712 | met |
+| walker, whole `signoff run` | SIGNOFF PASS | 26 checks passed, setup +9.08 ps, hold +6.7 ps, 13.9 mW | walker sign-off with `--record`, flow of 5871923 | met |
+| walker clock insertion, skew (SS) | 350 ps, 80 ps | 232 ps, 25 ps (54 ps with derates) | walker final, `runs/walker_route.rst` | met |
+| walker cells | planned 52,000 | 56,253 synthesized, 61,786 routed | walker final | over the plan |
+| walker utilization | 58% | 58% at the floorplan, 62.11% routed (`make -f flow/checks.mk check-util`) | walker final | missed |
+| SLVT share | at most 32% of cells | walker 21.0% routed; top 20.8% placed (`check-vt`) | walker final, top F | met |
+| top placed setup at SS | within 5% of the period | +1.0 ps without top scan (run E); -852.7 ps with it (run F, eight column scan outputs; others -3.6 ps) | `runs/top_place_3.rst`, `runs/top_place_4.rst` | missed with scan |
+| top global route overflow | none | 0 (runs E and F placed, run E after the tree) | `runs/top_route.rst` | met |
+| top cells | planned 32,000 | 40,153 placed with scan (run F); 49,960 after run E's tree (hold buffers) | top E, F | over |
+| clock insertion to any flop | 595 ps | about 690 to 780 ps at placement parasitics | top E tree | missed |
+| block-wide skew | 100 ps | about 100 ps at placement parasitics; walker pins within 1 ps | top E tree | not measured on extraction |
+| top hold at FF after the tree | signoff `slack` | -83.3 ps before routing | top E tree | open |
+| walker Liberty views against extraction | within 10 ps | FF within 10 ps; SS 17.5 ps and TT 12.9 ps on minimum clock-to-output | `make -f flow/flow.mk walker-views-check` | missed |
+| mutants, default draw | 85% of 30, 70% of 20 | walker 100% and 100%; top 90% and 90% | CI at 74a6712 | met |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | CI at 74a6712 | met |
+| scan chains shift intact | own check | routed walker: 4 chains of 1,168 and 1,169 flops; top: 10 chains on a trial placement | `make -f flow/checks.mk check-scan-walker`, `runs/checks.rst` | top open |
+| channels | at most 10 um | 2.16 um widest, columns abutted (run F) | `check-channels` | met |
+| control outputs known after reset | own check (Icarus, four-state) | every control output known at both levels | `runs/checks.rst` | met |
+| whole `signoff run`, top | signoff | not run | -- | open |
+| flat timing across the hierarchy | own check | not run on routed data | -- | open |
 
-The walker came out at 62,018 cells against the 26,000 estimate, because
-the 47-bit step engine, the 96 sample tests and the delay-mapped synthesis
-that closes 1.0 GHz at SS are larger than planned. Sixteen walkers are kept,
-since twelve cannot reach the fill goal (doc/design_review.rst, S3), so the
-block is about 1.0 million cells rather than the 430,000 of the
-requirements, and the column of eight walkers is about 900 um high.
+Every open item of the walker's sign-off stands in `signoff/pending` with
+its figure. The walker is over its planned cell count because the 47-bit
+step engine and the 96 sample tests, mapped for delay to close 1.0 GHz at
+SS, are larger than planned. Sixteen walkers are kept, since twelve cannot
+reach the fill goal (doc/design_review.rst, S3), so the block is about
+1.0 million cells rather than the 430,000 of the requirements.
+
+## What is open
+
+- The top's column scan ends. Each column's chain leaves its last walker on
+  the north edge through a falling-edge lockup latch and runs 962 um to a
+  south-edge `scan_out` pin, which no buffering meets in functional mode.
+  A register of the top's own at the pins, with a written and proved
+  functional-mode exception on its scan input, is the planned fix
+  (`runs/top_place_4.rst`).
+- The top's clock insertion. The trunk from `clk` on the south edge costs
+  about 0.43 ps per um at SS with repeaters on M5 to M7 estimates, and the
+  farthest walker pin is 886 um away, so the walkers' pins see the clock at
+  500 ps and their registers at about 690 ps. A trunk on wider upper-metal
+  wires is the next step.
+- The top's hold at FF. The foot's taps are delayed by cell chains and the
+  rows by trunk wire, so a tree balanced at SS leaves the foot 127 ps early
+  at FF. The foot's bands are to hang off a run from the trunk's center.
+- Routing, GDS and the whole `signoff run` of the top, flat timing, and the
+  scan shift simulation of the routed top.
+- Minimum-delay walker views, so that the top reads hold from the views
+  within 10 ps.
+- The top mutant bar on other draws: `--seed 2` gives 25 of 30 (bar 26),
+  with one real survivor in the step engine's flat-stop rule (walker 9).
+- Dead terms that the mutant analysis found in `walker_step` (two of the
+  five upper sign candidates can never be selected, `saved_down` always
+  equals `down_valid`). Removing them is an RTL change after the freeze and
+  will cite that analysis.
 
 ## Building and testing
 
 The test command, which CI runs on every landing, is
 
-    make -j3 ci
+    make -j4 ci
 
-It checks the lock, runs both benches with their mutants at both levels,
-runs the reference model's checks, takes the walker through global
-placement with its flow gate and floorplan check, synthesizes the top, and
-runs `signoff run --early` on each level. A dry run from a clean clone of
-165b0b7 passed in 22 minutes. `make signoff` runs the whole sign-off of
-both levels (hours); it has not been run yet.
+It checks the lock, runs both benches with coverage and mutants, runs the
+reference model's checks, takes the walker through global placement with
+its flow gate and floorplan check, synthesizes the top, and runs
+`signoff run --early` on each level.
+
+`make -k signoff` builds both levels from the sources to GDS, runs
+`signoff run` on each, and then the project's own checks with their
+bad-input cases. Each stage's time is in `runs/walker_route.rst` and
+`runs/top_route.rst`. It has not been run end to end in one go.
 
 | target | what it does |
 |---|---|
 | `make ci` | the CI test command |
 | `make model` | the reference model's fill and latency figures |
-| `make -f flow/flow.mk walker-place` | walker synthesis, floorplan, scan, placement |
-| `make -f flow/flow.mk walker-abstract` | walker LEF and Liberty at SS, TT and FF |
-| `make -f flow/top.mk top-place` | top synthesis, floorplan, macros, placement |
-| `make signoff` | `signoff run` on both levels |
+| `make gds-walker` | walker from synthesis to GDS and its views |
+| `make gds-top` | the top from synthesis to GDS on the walker's views |
+| `make signoff` | both levels to GDS, `signoff run` on each, own checks |
+| `make -f flow/checks.mk checks` | scan shift, reset, SLVT, utilization, channels, flat timing |
+| `make -f flow/checks.mk checks-fail` | each own check on its bad input |
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD
 flow scripts with the ASAP7 platform (`$FLOW_HOME`, `$PDK_ROOT`), Yosys with
-`read_slang`, OpenROAD, OpenSTA, Verilator, KLayout and Python 3 (standard
-library only).
+`read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and
+Python 3 (standard library only).
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface note, design review |
+| `doc/` | specification, interface note, design review, pictures |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking benches of the top and the walker |
 | `model/` | Python reference model (coverage, traversal, throughput) |
 | `constraints/` | SDC by level and mode |
-| `flow/` | ORFS configurations and the project's Tcl hooks |
-| `scripts/` | floorplan checks |
-| `signoff/` | sign-off configurations and locked limits |
-| `runs/` | run table and run records |
-| `tests/cases/` | test inputs written here |
+| `flow/` | ORFS configurations, the project's Tcl hooks, make files by level |
+| `scripts/` | floorplan checks, view comparison and the own sign-off checks |
+| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `runs/` | run table, run records and the sign-off record |
+| `tests/cases/` | test inputs and bad inputs written here |
