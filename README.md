@@ -38,7 +38,7 @@ named in each row.
 | clock insertion to any flop | 595 ps | about 690 to 780 ps at placement parasitics | top E tree | missed |
 | block-wide skew | 100 ps | about 100 ps at placement parasitics; walker pins within 1 ps | top E tree | not measured on extraction |
 | top hold at FF after the tree | signoff `slack` | -83.3 ps before routing | top E tree | open |
-| walker Liberty views against extraction | within 10 ps | FF within 10 ps; SS 17.5 ps and TT 12.9 ps on minimum clock-to-output | `make -f flow/flow.mk walker-views-check` | missed |
+| walker Liberty views against extraction | within 10 ps | minimum clock-to-output up to 17.6 ps late at SS, 13.0 at TT, 10.1 at FF (2 paths), and one maximum path (`quad_data[7]` at SS, 10.1 ps) | `make -f flow/flow.mk walker-views-check` | missed |
 | mutants, default draw | 85% of 30, 70% of 20 | walker 100% and 100%; top 90% and 90% | CI at 74a6712 | met |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI at 74a6712 | met |
 | scan chains shift intact | own check | routed walker: 4 chains of 1,168 and 1,169 flops; top: 10 chains on a trial placement | `make -f flow/checks.mk check-scan-walker`, `runs/checks.rst` | top open |
