@@ -32,6 +32,7 @@ top E       top     detailed place   +1.0      0         -7.3     0 (GR)     -- 
 top E       top     clock tree       -22.7     -0.14     -83.3    --         --     49,960  363.3 x 943.9    top_route.rst
 top E       top     global route     +0.5      --        --       0 (GR)     --     --      363.3 x 943.9    top_route.rst
 top F       top     detailed place   -852.7    -5.85     -8.6     0 (GR)     --     40,153  363.3 x 943.9    top_place_4.rst
+top G       top     detailed place   -2.1      -0.004    -8.8     0 (GR)     --     40,139  363.3 x 943.9    top_place_4.rst
 =========== ======= ================ ========= ========= ======== ========== ====== ======= ================ ===============
 
 GP is the global placer's final overflow, GR the global router's. The
@@ -40,4 +41,5 @@ the later walker runs with the same target in their own folders. Walker v19
 is the RTL of commit 042cd5c taken to GDS with the flow of commit 5871923,
 one make target a stage. The top runs were made with
 ``make -f flow/top.mk top-place`` and its later stage targets. Top E has no
-scan flops of its own, top F adds them (the flow of commit d87fe3c).
+scan flops of its own, top F adds them (the flow of commit d87fe3c), and top G
+gates the column scan ends at the foot (the flow of the commit that records it).

@@ -7,7 +7,8 @@ floorplan, each column's four walker chains are joined to
 ``scan_in[7:0]`` and ``scan_out[7:0]``, and the top's flip-flops are
 stitched into chains 8 and 9 after global placement. It ran with
 ``make -f flow/top.mk top-place`` and ``top-report`` (4 threads) at commit
-d87fe3c, on views of the routed walker.
+d87fe3c, on views of the routed walker. Run G is the same with the column
+gates below.
 
 The swap and the stitch reported::
 
@@ -46,13 +47,46 @@ port whose functional budget leaves it until 570 ps. No buffering can
 meet that. The four paths inside the setup unit are within 4 ps, so the
 rest of the top places as run E did.
 
-Next
-----
+Run G
+-----
 
-The column ends need a register of the top's own near the pins, so that
-the port is driven from the foot, and the long wire from the latch then
-ends at a scan input, which only shift mode uses. That turns the 962 um
-into a shift-mode path at 10 ns, and a functional-mode exception through
-the scan inputs, which needs its written reason and a proof that a scan
-flip-flop with ``scan_en`` low ignores that input. It is not done yet, so
-run F misses the 5% target at placement.
+The column ends now pass through a gate at the foot
+(``scan_column_gate_0`` to ``_7``, an AND of the walker column's tail and
+``scan_en``) on their way to ``scan_out[7:0]``. In functional mode the
+sign-off constraints hold ``scan_en`` low by case analysis, so the port is
+held low, as the RTL ties it, and the 962 um path carries data only in
+shift mode, at 10 ns. The flow's constraints leave ``scan_en`` free for
+hold repair of the shift paths, so they check the path to those eight
+ports at the shift period (a multicycle of 10, written with its reason in
+``constraints/huacho_rast_flow.sdc``). No exception is added to the
+sign-off constraints.
+
+============================ ================= =================
+figure                       run F             run G
+============================ ================= =================
+SS setup WNS                 -852.7 ps         -2.1 ps
+SS setup TNS                 -5.85 ns          -3.5 ps
+failing endpoints            12                2
+FF setup WNS                 -570.4 ps         +36.7 ps
+hold WNS, ideal clocks, FF   -8.6 ps           -8.8 ps
+global-route overflow        0                 0
+top cells                    40,153            40,139
+============================ ================= =================
+
+The two failing endpoints are the carry chain inside the setup unit
+(``u_setup/first_rows`` to ``u_setup/word``, 110 um). The floorplan check
+passed 18 of 18 items on run G's placed database, and the top's scan trace
+(``scripts/top_scan_shift.py --trace-only``) followed all ten chains:
+eight columns of eight walkers each, and the top's chains 8 and 9 with
+5,711 and 5,712 flip-flops, with ``scan_en`` reaching all 11,522 enable
+pins. Run G is in ``build/flow/huacho_rast`` (run F was moved aside).
+
+Not checked
+-----------
+
+- The shift simulation of all ten chains on run G's netlist had not ended
+  when this record was written.
+- Run G's global route had no overflow (1,105,113 um of wire), so no
+  congestion report was written and no new picture was drawn; the README's
+  picture is run E's.
+- Neither run has a clock tree. Run E's tree record applies.

@@ -48,7 +48,8 @@ proc buffered_loads {net} {
       set inst [$iterm getInst]
       set cell [[$inst getMaster] getName]
       set driven [$inst getFirstOutput]
-      if {[regexp {^(BUF|HB|INV)} $cell] && $driven ne "NULL"} {
+      set column_gate [expr {[string match scan_column_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"}]
+      if {([regexp {^(BUF|HB|INV)} $cell] || $column_gate) && $driven ne "NULL"} {
         lappend pending [list [$driven getNet] [expr {$inversions + [string match INV* $cell]}]]
       } else {
         lappend found [list pin $iterm $inversions]

@@ -100,6 +100,7 @@ foreach inst [top_walkers] {
   dict set walkers [top_walker_id $inst] $inst
 }
 set rows [expr {[dict size $walkers] / 2}]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
 for {set column 0} {$column < 2} {incr column} {
   set first [dict get $walkers [expr {$column * $rows}]]
   set last [dict get $walkers [expr {$column * $rows + $rows - 1}]]
@@ -123,7 +124,16 @@ for {set column 0} {$column < 2} {incr column} {
       $iterm disconnect
       odb::dbNet_destroy $net
     }
-    $iterm connect [port_net $block "scan_out\[$bit\]"]
+
+    # The column ends on the north edge, a lockup latch and the whole arm away from its port, which no buffering
+    # brings within a functional-mode budget. The gate passes it while scan_en is high, and in functional mode
+    # scan_en's case analysis holds the port low, as the RTL has it.
+    set tail [odb::dbNet_create $block "scan_column_tail_$bit"]
+    $iterm connect $tail
+    set gate [odb::dbInst_create $block $gate_master "scan_column_gate_$bit"]
+    [$gate findITerm A] connect $tail
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm Y] connect [port_net $block "scan_out\[$bit\]"]
   }
   utl::info FLW 784 "top scan swap: scan_in\[[expr {4 * $column}]:[expr {4 * $column + 3}]\] into\
     [$first getName], scan_out from [$last getName]."

@@ -13,10 +13,11 @@ broadcast launch, the spine return and the port registers. It has no SRAMs.
 | ![Routed walker](doc/rast_walker_route.png) | ![Placed top level](doc/huacho_rast_place.png) |
 
 **Status.** Not signed off. The walker is routed to GDS and its whole
-`signoff run` ends SIGNOFF PASS. The top is placed at full size. Without
-its own scan flops it meets setup there (+1.0 ps at SS); with them, eight
-scan outputs miss by 853 ps and the rest is within 4 ps. Its clock tree is built, but its routing, GDS and
-`signoff run` are not finished, and its clock insertion misses the limit.
+`signoff run` ends SIGNOFF PASS. The top is placed at full size with its
+own scan chains and is within 5% of the period there (-2.1 ps at SS).
+A clock tree was built on the placement without the top's scan (run E),
+and its insertion misses the limit. The top's routing, GDS and
+`signoff run` are not done.
 The RTL is frozen at commit 042cd5c. Figures come from the runs named in
 `runs/runs.rst`, made on the RTL of 042cd5c and the flow of the commit
 named in each row.
@@ -31,17 +32,17 @@ named in each row.
 | walker clock insertion, skew (SS) | 350 ps, 80 ps | 232 ps, 25 ps (54 ps with derates) | walker final, `runs/walker_route.rst` | met |
 | walker cells | planned 52,000 | 56,253 synthesized, 61,786 routed | walker final | over the plan |
 | walker utilization | 58% | 58% at the floorplan, 62.11% routed (`make -f flow/checks.mk check-util`) | walker final | missed |
-| SLVT share | at most 32% of cells | walker 21.0% routed; top 20.8% placed (`check-vt`) | walker final, top F | met |
-| top placed setup at SS | within 5% of the period | +1.0 ps without top scan (run E); -852.7 ps with it (run F, eight column scan outputs; others -3.6 ps) | `runs/top_place_3.rst`, `runs/top_place_4.rst` | missed with scan |
-| top global route overflow | none | 0 (runs E and F placed, run E after the tree) | `runs/top_route.rst` | met |
-| top cells | planned 32,000 | 40,153 placed with scan (run F); 49,960 after run E's tree (hold buffers) | top E, F | over |
+| SLVT share | at most 32% of cells | walker 21.0% routed; top 20.8% placed (`check-vt`, run F) | walker final, top F | met |
+| top placed setup at SS | within 5% of the period | -2.1 ps with the top's scan (run G); +1.0 ps without it (run E) | `runs/top_place_4.rst`, `runs/top_place_3.rst` | met |
+| top global route overflow | none | 0 (runs E, F and G placed, run E after the tree) | `runs/top_place_4.rst`, `runs/top_route.rst` | met |
+| top cells | planned 32,000 | 40,139 placed with scan (run G); 49,960 after run E's tree (hold buffers) | top E, G | over |
 | clock insertion to any flop | 595 ps | about 690 to 780 ps at placement parasitics | top E tree | missed |
 | block-wide skew | 100 ps | about 100 ps at placement parasitics; walker pins within 1 ps | top E tree | not measured on extraction |
 | top hold at FF after the tree | signoff `slack` | -83.3 ps before routing | top E tree | open |
 | walker Liberty views against extraction | within 10 ps | minimum clock-to-output up to 17.6 ps late at SS, 13.0 at TT, 10.1 at FF (2 paths), and one maximum path (`quad_data[7]` at SS, 10.1 ps) | `make -f flow/flow.mk walker-views-check` | missed |
 | mutants, default draw | 85% of 30, 70% of 20 | walker 100% and 100%; top 90% and 90% | CI at 74a6712 | met |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI at 74a6712 | met |
-| scan chains shift intact | own check | routed walker: 4 chains of 1,168 and 1,169 flops; top: 10 chains on a trial placement | `make -f flow/checks.mk check-scan-walker`, `runs/checks.rst` | top open |
+| scan chains shift intact | own check | routed walker: 4 chains of 1,168 and 1,169 flops; top: 10 chains traced on run G, shifted intact on a trial placement | `make -f flow/checks.mk check-scan-walker`, `runs/checks.rst`, `runs/top_place_4.rst` | top open until routed |
 | channels | at most 10 um | 2.16 um widest, columns abutted (run F) | `check-channels` | met |
 | control outputs known after reset | own check (Icarus, four-state) | every control output known at both levels | `runs/checks.rst` | met |
 | whole `signoff run`, top | signoff | not run | -- | open |
@@ -56,12 +57,6 @@ reach the fill goal (doc/design_review.rst, S3), so the block is about
 
 ## What is open
 
-- The top's column scan ends. Each column's chain leaves its last walker on
-  the north edge through a falling-edge lockup latch and runs 962 um to a
-  south-edge `scan_out` pin, which no buffering meets in functional mode.
-  A register of the top's own at the pins, with a written and proved
-  functional-mode exception on its scan input, is the planned fix
-  (`runs/top_place_4.rst`).
 - The top's clock insertion. The trunk from `clk` on the south edge costs
   about 0.43 ps per um at SS with repeaters on M5 to M7 estimates, and the
   farthest walker pin is 886 um away, so the walkers' pins see the clock at
