@@ -168,11 +168,36 @@ Findings
   closed after reset (the skid buffer count of ``walker_emit`` was tried
   first and passed).
 
+On the routed walker and the placed top
+---------------------------------------
+
+Taken later on the walker's ``6_final.odb`` (after its ECO) and on the top
+of runs F and G (``runs/top_place_4.rst``):
+
+========================= ================================================ =======
+check                     result                                           verdict
+========================= ================================================ =======
+``check-scan-walker``     4 chains of 1,168, 1,169, 1,168 and 1,169 flops  ok
+                          shift two patterns intact, every flop in place
+``check-util``            62.11% of the core against 58% +/- 3 points      FAIL
+``check-vt``              walker 21.0% SLVT of 61,786 cells, top 20.8%     ok
+                          of 40,153 (run F)
+``check-channels``        widest 2.16 um, columns abutted (run F)          ok
+``check-reset``           5 of 5 and 104 of 104 control outputs known      ok
+``top_scan_shift.py``     run G: ten chains traced, ``scan_en`` at all     ok
+(``--trace-only``)        11,522 enable pins
+========================= ================================================ =======
+
+The walker's utilization grew from the floorplan's 58% by the tree's 576
+buffers and the 3,300 hold buffers of the repair after it. It stands in
+``signoff/pending``.
+
 Not checked
 -----------
 
-- Any final database: none existed.
-- The top's scan shift, which needs the top's own chains and a faster
-  simulation.
-- Insertion and skew with a clock tree, and the comparison of views with
-  flat timing on extracted parasitics.
+- A final database of the top: none exists yet.
+- The top's full shift simulation on run G's netlist (started, not
+  finished when this was written), and on a routed top.
+- Insertion and skew with a clock tree on the flat design, and the
+  comparison of views with flat timing on extracted parasitics
+  (``check-flat``), which needs the routed top.
