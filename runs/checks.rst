@@ -184,8 +184,8 @@ check                     result                                           verdi
                           of 40,153 (run F)
 ``check-channels``        widest 2.16 um, columns abutted (run F)          ok
 ``check-reset``           5 of 5 and 104 of 104 control outputs known      ok
-``top_scan_shift.py``     run G: ten chains traced, ``scan_en`` at all     ok
-(``--trace-only``)        11,522 enable pins
+``top_scan_shift.py``     run G: ten chains shift two patterns intact,     ok
+                          ``scan_en`` at all 11,522 enable pins
 ========================= ================================================ =======
 
 The walker's utilization grew from the floorplan's 58% by the tree's 576
@@ -196,8 +196,8 @@ Not checked
 -----------
 
 - A final database of the top: none exists yet.
-- The top's full shift simulation on run G's netlist (started, not
-  finished when this was written), and on a routed top.
+- The top's shift simulation on a routed top (run G's placed netlist
+  passed).
 - Insertion and skew with a clock tree on the flat design, and the
   comparison of views with flat timing on extracted parasitics
   (``check-flat``), which needs the routed top.

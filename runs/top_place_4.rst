@@ -81,11 +81,15 @@ eight columns of eight walkers each, and the top's chains 8 and 9 with
 5,711 and 5,712 flip-flops, with ``scan_en`` reaching all 11,522 enable
 pins. Run G is in ``build/flow/huacho_rast`` (run F was moved aside).
 
+The shift simulation of run G's netlist (``scripts/top_scan_shift.py``,
+gate-level top with each walker as a model of its four chains, 33 minutes in
+Icarus) passed every chain::
+
+    top scan shift: 10 chains of 9344, 9352, 9344, 9352, 9344, 9352, 9344, 9352, 5711, 5712 flops, 28058 cycles; 0 failures
+
 Not checked
 -----------
 
-- The shift simulation of all ten chains on run G's netlist had not ended
-  when this record was written.
 - Run G's global route had no overflow (1,105,113 um of wire), so no
   congestion report was written and no new picture was drawn; the README's
   picture is run E's.

@@ -42,7 +42,7 @@ named in each row.
 | walker Liberty views against extraction | within 10 ps | minimum clock-to-output up to 17.6 ps late at SS, 13.0 at TT, 10.1 at FF (2 paths), and one maximum path (`quad_data[7]` at SS, 10.1 ps) | `make -f flow/flow.mk walker-views-check` | missed |
 | mutants, default draw | 85% of 30, 70% of 20 | walker 100% and 100%; top 90% and 90% | CI at 74a6712 | met |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI at 74a6712 | met |
-| scan chains shift intact | own check | routed walker: 4 chains of 1,168 and 1,169 flops; top: 10 chains traced on run G, shifted intact on a trial placement | `make -f flow/checks.mk check-scan-walker`, `runs/checks.rst`, `runs/top_place_4.rst` | top open until routed |
+| scan chains shift intact | own check | routed walker: 4 chains of 1,168 and 1,169 flops; top: 10 chains of 5,711 to 9,352 flops shifted intact on run G's placed netlist | `make -f flow/checks.mk check-scan-walker`, `runs/checks.rst`, `runs/top_place_4.rst` | met at placement, top not routed |
 | channels | at most 10 um | 2.16 um widest, columns abutted (run F) | `check-channels` | met |
 | control outputs known after reset | own check (Icarus, four-state) | every control output known at both levels | `runs/checks.rst` | met |
 | whole `signoff run`, top | signoff | not run | -- | open |
