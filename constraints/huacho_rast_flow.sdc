@@ -12,9 +12,10 @@ unset_case_analysis [get_ports scan_en]
 set_multicycle_path -setup 10 -from [get_ports scan_en]
 set_multicycle_path -hold 9 -from [get_ports scan_en]
 
-# COLUMN SCAN ENDS
-# scan_out[7:0] carry only the walker columns' chains, which move in shift mode at 10 ns. In functional sign-off
-# scan_en's case analysis holds them low at their gates, so the flow checks them at the shift period.
-set column_ends [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_multicycle_path -setup 10 -to $column_ends
-set_multicycle_path -hold 9 -to $column_ends
+# SCAN ENDS
+# Every scan_out port is the output of an AND gate with scan_en: scan_out[7:0] end the walker columns' chains and
+# scan_out[9:8] the top's own, behind their lockup latches. They move only in shift mode, at 10 ns. In functional
+# sign-off scan_en's case analysis holds them low at their gates, so the flow checks them at the shift period.
+set scan_ends [get_ports {scan_out[*]}]
+set_multicycle_path -setup 10 -to $scan_ends
+set_multicycle_path -hold 9 -to $scan_ends

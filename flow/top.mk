@@ -19,7 +19,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # Reports, pictures and checks read what the last top-place left, so that
 # a changed RTL file does not start the flow again underneath them.
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-gds top-report top-image \
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-gds top-report top-image \
         top-floorplan-check top-floorplan-check-fails top-clean
 
 top-synth:
@@ -42,6 +42,13 @@ top-grt:
 
 top-route:
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Hold and setup repair on the routed top (top_eco.tcl). The result replaces 5_route.odb, so the final stage runs
+# from it, and 5_3_fillcell.odb keeps the top as routed.
+top-eco:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc
 
 top-gds:
 	$(TOP_ORFS) do-finish do-gds

@@ -48,7 +48,7 @@ proc buffered_loads {net} {
       set inst [$iterm getInst]
       set cell [[$inst getMaster] getName]
       set driven [$inst getFirstOutput]
-      set column_gate [expr {[string match scan_column_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"}]
+      set column_gate [expr {[regexp {^scan_(column|out)_gate_} [$inst getName]] && [[$iterm getMTerm] getName] eq "A"}]
       if {([regexp {^(BUF|HB|INV)} $cell] || $column_gate) && $driven ne "NULL"} {
         lappend pending [list [$driven getNet] [expr {$inversions + [string match INV* $cell]}]]
       } else {

@@ -118,5 +118,18 @@ export PRE_DETAIL_ROUTE_TCL = $(TOP_SCRIPTS)/top_route.tcl
 # repaired after the tree, and what routing leaves goes to an ECO.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# ECO
+# Hold and setup repair on the routed database, on extracted parasitics (top_eco.tcl). Endpoints that repair_timing
+# leaves under the margin get a delay cell each, up to three rounds, where setup allows three steps of it. It starts
+# from the routed and filled database, so that it can run again after 5_route.odb has been replaced.
+export TOP_ECO_INPUT ?= 5_3_fillcell
+export TOP_ECO_HOLD_MARGIN = 10
+export TOP_ECO_DELAY_CELL = BUFx2_ASAP7_75t_R
+export TOP_ECO_DELAY_STEP = 20
+export TOP_ECO_DELAY_ROUNDS = 3
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_final.tcl
+
 # REPAIR
 export HOLD_SLACK_MARGIN = 15

@@ -103,6 +103,7 @@ dict set chains 9 [concat \
 # STITCH
 set latch_master [$db findMaster DLLx1_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
 set inverter_master [$db findMaster INVx1_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
 set core [$block getCoreArea]
 set stitched 0
 dict for {chain order} $chains {
@@ -141,19 +142,28 @@ dict for {chain order} $chains {
   set latch [odb::dbInst_create $block $latch_master "scan_lockup_$chain"]
   [$latch findITerm D] connect $net
   [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
-  [$latch findITerm Q] connect [port_net $block $output]
+  # As at the column ends, an AND gate with scan_en follows the latch, so that in functional mode scan_en's case
+  # analysis holds the port low, as the RTL has it, and no functional budget applies to the half-cycle latch path.
+  set tail [odb::dbNet_create $block "scan_out_tail_$chain"]
+  [$latch findITerm Q] connect $tail
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $tail
+  [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+  [$gate findITerm Y] connect [port_net $block $output]
   set pin_box [lindex [[lindex [[$block findBTerm $output] getBPins] 0] getBoxes] 0]
   set latch_x [expr {([$pin_box xMin] + [$pin_box xMax] - [$latch_master getWidth]) / 2}]
   $latch setLocation $latch_x [$core yMin]
   $latch setPlacementStatus PLACED
+  $gate setLocation [expr {$latch_x + [$latch_master getWidth]}] [$core yMin]
+  $gate setPlacementStatus PLACED
   if {$odd} {
     $inverter setLocation [expr {$latch_x - [$inverter_master getWidth]}] [$core yMin]
     $inverter setPlacementStatus PLACED
   }
   set wire [expr {$wire + abs($latch_x - $last_x) + abs([$core yMin] - $last_y) + abs([$pin_box xMin] - $latch_x)}]
   incr stitched [llength $order]
-  utl::info FLW 791 [format "top scan chain %d: %s, %d flops%s, scan_lockup_%d, %s, %.0f um from pin to pin,\
-    longest hop %.0f um." $chain $input [llength $order] [expr {$odd ? ", scan_polarity_$chain" : ""}] $chain $output \
+  utl::info FLW 791 [format "top scan chain %d: %s, %d flops%s, scan_lockup_%d, scan_out_gate_%d, %s, %.0f um from pin to pin,\
+    longest hop %.0f um." $chain $input [llength $order] [expr {$odd ? ", scan_polarity_$chain" : ""}] $chain $chain $output \
     [ord::dbu_to_microns $wire] [ord::dbu_to_microns $longest]]
 }
 if {$stitched != $total} {

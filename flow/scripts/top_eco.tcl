@@ -1,0 +1,187 @@
+# TOP ECO ON THE ROUTED DATABASE
+# Global routing sees the trunk at minimum width (see top_grt.tcl), so timing is repaired here, on parasitics
+# extracted from the detailed route, at the slow and the fast corner. Only new and resized cells move, and only the
+# nets whose pins changed are routed again. The result is 5_4_eco.odb; top.mk makes it the routed database.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(TOP_ECO_INPUT).odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc eco_slack_report { label } {
+  puts "$label:"
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+}
+
+proc eco_hold_endpoints { margin } {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max [expr { $margin - 1e-3 }]] {
+    lappend pins [get_full_name [get_property $path endpoint]]
+  }
+  return [lsort -unique $pins]
+}
+
+# CELLS AS ROUTED
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# SCAN OUTPUT GATES
+# A scan_out port that a lockup latch drives directly gets the AND gate with scan_en that the column ends have (and
+# that top_scan_stitch.tcl now adds), so that functional mode holds it low; the flow then times it at the shift
+# period, as constraints/huacho_rast_flow.sdc does for every scan_out port. The edit comes ahead of extraction, so
+# that the parasitics read afterwards match the netlist.
+set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
+set scan_enable [[$block findBTerm scan_en] getNet]
+foreach bterm [$block getBTerms] {
+  if { ![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> chain] } { continue }
+  set port_net [$bterm getNet]
+  foreach iterm [$port_net getITerms] {
+    set latch [$iterm getInst]
+    if { ![$iterm isOutputSignal] || ![string match scan_lockup_* [$latch getName]] } { continue }
+    $iterm disconnect
+    set tail [odb::dbNet_create $block "scan_out_tail_$chain"]
+    $iterm connect $tail
+    set gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $tail
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm Y] connect $port_net
+    lassign [$latch getLocation] x y
+    $gate setLocation [expr { $x + [[$latch getMaster] getWidth] }] $y
+    $gate setPlacementStatus PLACED
+    if { [$port_net getWire] ne "NULL" } { odb::dbWire_destroy [$port_net getWire] }
+    set_multicycle_path -setup 10 -to [get_ports [$bterm getName]]
+    set_multicycle_path -hold 9 -to [get_ports [$bterm getName]]
+    utl::info FLW 808 "[$bterm getName] gated with scan_en behind [$latch getName]."
+  }
+}
+
+# PARASITICS
+# One extraction serves both corners, read for each (a SPEF read once leaves the fast corner without it).
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_routed.spef
+}
+eco_slack_report "Routed, before the ECO"
+report_checks -path_delay max -group_path_count 10 -format end -scenes slow
+report_checks -path_delay min -group_path_count 20 -format end -scenes fast
+report_checks -path_delay min -group_path_count 20 -format end -scenes slow
+
+# NON-DEFAULT RULES
+# The global router stops on ruled nets (see top_grt.tcl): the rules come off for the incremental global route and
+# go back before detailed routing. None of these nets is touched, so their wide wires stay as routed.
+set ruled {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if { $rule != "NULL" } {
+    lappend ruled $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
+
+# REPAIR
+remove_fillers
+global_route -start_incremental
+
+set_dont_touch [get_nets -quiet [lmap { net rule } $ruled { $net getName }]]
+# The repair stops with an error when it reaches its buffer limit (RSZ-0060); what it did stands, and the rest of
+# the stage goes on, with the limit's message in the log.
+if { [catch { repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -max_buffer_percent 8 -verbose } message] } {
+  utl::warn FLW 811 "Hold repair stopped: $message"
+}
+if { [catch { repair_timing -setup -setup_margin 0 -skip_pin_swap -verbose } message] } {
+  utl::warn FLW 812 "Setup repair stopped: $message"
+}
+
+# Endpoints that the repair leaves under the margin (RSZ-0064) get delay cells ahead of their pins, one at a time,
+# while hold is still short and the pin's setup slack can take the cell's delay.
+set added 0
+for { set round 1 } { $round <= $::env(TOP_ECO_DELAY_ROUNDS) } { incr round } {
+  set endpoints [eco_hold_endpoints $::env(TOP_ECO_HOLD_MARGIN)]
+  if { [llength $endpoints] == 0 } {
+    utl::info FLW 809 "Delay round $round: no endpoint under the hold margin."
+    break
+  }
+  set inserted 0
+  foreach name $endpoints {
+    set pin [get_pins -quiet $name]
+    if { $pin == "" } {
+      utl::warn FLW 810 "No delay cell ahead of $name: a port."
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if { $setup < 3 * $::env(TOP_ECO_DELAY_STEP) } {
+      utl::warn FLW 802 [format "No delay cell ahead of %s: setup slack %.1f ps." $name $setup]
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm == "NULL" || [[[$iterm getInst] getMaster] isBlock] } {
+      utl::warn FLW 807 "No delay cell ahead of $name: not a standard-cell pin."
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -load_pins $pin -buffer_cell $::env(TOP_ECO_DELAY_CELL) -buffer_name eco_hold_${round}_$added \
+      -net_name eco_hold_net_${round}_$added \
+      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+    incr added
+    incr inserted
+  }
+  utl::info FLW 803 "Delay round $round: $inserted cells ahead of [llength $endpoints] endpoints under the margin."
+  if { $inserted == 0 } { break }
+}
+
+# PLACEMENT
+# Cells that kept their master and place are locked, so that only new and resized cells are legalized.
+set held {}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] } {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+utl::info FLW 804 "[llength $changed] cells new or resized."
+
+# ROUTING
+set rerouted 0
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+}
+utl::info FLW 805 "Wires taken off $rerouted nets."
+global_route -end_incremental
+unset_dont_touch [get_nets -quiet [lmap { net rule } $ruled { $net getName }]]
+foreach { net rule } $ruled {
+  $net setNonDefaultRule $rule
+}
+utl::info FLW 806 "Non-default rules put back on [expr { [llength $ruled] / 2 }] nets."
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+  -droute_end_iter 64 -verbose 1
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
