@@ -31,9 +31,10 @@ ci-walker-flow:
 	$(MAKE) -j1 -f flow/flow.mk ci-walker WALKER_CORES=4
 	$(SIGNOFF) run signoff/rast_walker.toml --early $(CURDIR)/build/flow/rast_walker_ci/results/asap7/rast_walker/base/3_3_place_gp.odb -j 2
 
-# The top's synthesis needs a walker timing view; CI writes it from its own placed walker.
+# The top's synthesis needs a walker timing view; CI writes it from its own placed walker, without the re-timed
+# clock-to-output tables, which matter only to the top's layout and take most of each view's session.
 ci-top-synth: ci-walker-flow
-	$(MAKE) -j1 -f flow/flow.mk walker-abstract WALKER_WORK=$(CURDIR)/build/flow/rast_walker_ci WALKER_VIEW_STAGE=3_3_place_gp WALKER_CORES=4
+	WALKER_VIEW_RETIME=0 $(MAKE) -j1 -f flow/flow.mk walker-abstract WALKER_WORK=$(CURDIR)/build/flow/rast_walker_ci WALKER_VIEW_STAGE=3_3_place_gp WALKER_CORES=4
 	$(MAKE) -j1 -f flow/top.mk top-synth TOP_WORK=$(CURDIR)/build/flow/huacho_rast_ci WALKER_VIEWS=$(CURDIR)/build/flow/rast_walker_ci/views TOP_CORES=4
 	$(SIGNOFF) run signoff/huacho_rast.toml --early $(CURDIR)/build/flow/huacho_rast_ci/results/asap7/huacho_rast/base/1_2_yosys.v -j 2
 
@@ -53,7 +54,7 @@ gds-walker:
 	  WALKER_CORES=$(SIGNOFF_JOBS)
 
 gds-top: gds-walker
-	$(MAKE) -j1 -f flow/top.mk top-place top-cts top-grt top-route top-gds TOP_CORES=$(SIGNOFF_JOBS)
+	$(MAKE) -j1 -f flow/top.mk top-place top-cts top-grt top-route top-eco top-gds TOP_CORES=$(SIGNOFF_JOBS)
 
 signoff-walker: gds-walker
 	$(SIGNOFF) run signoff/rast_walker.toml -j $(SIGNOFF_JOBS)

@@ -39,6 +39,13 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/rast_walker.lef
 }
 
+# CI's views from the placed walker serve only the top's synthesis and its early checks, which read the late arcs as
+# write_timing_model writes them; with WALKER_VIEW_RETIME = 0 the tables are kept so and the session ends here.
+if {[info exists ::env(WALKER_VIEW_RETIME)] && $::env(WALKER_VIEW_RETIME) eq "0"} {
+  puts "$view: clock-to-output tables as written, not re-timed (WALKER_VIEW_RETIME = 0)"
+  exit 0
+}
+
 # CLOCK-TO-OUTPUT TABLES
 # write_timing_model builds each clock-to-output table from the latest arrival at the port and the load table of the
 # cell that drives it, and gives the output pin the capacitance of the net inside. That leaves out the resistance of
