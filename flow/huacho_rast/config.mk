@@ -112,6 +112,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_grt.tcl
 export PRE_DETAIL_ROUTE_TCL = $(TOP_SCRIPTS)/top_route.tcl
+# The first four passes take about three hours here, and later passes each
+# take 5 to 12 minutes for what is left, so routing stops after 20 and what
+# remains goes to sign-off's DRC and the pending list.
+export DETAILED_ROUTE_END_ITERATION = 20
 # Global routing runs without the trunk's wide-wire rule (see top_grt.tcl), so
 # its parasitics put the trunk at five times its resistance and show false
 # hold misses of up to 137 ps between the foot and the walkers. Timing is

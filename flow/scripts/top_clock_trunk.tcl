@@ -219,10 +219,21 @@ foreach { band band_x1 } $bands {
 # widths of the layers' width tables). At placement estimates this brought
 # the trunk from 0.43 to about 0.22 ps/um at SS. The nets below the taps stay
 # at the default rule.
+# The branches into the walkers' clock pins stay at the default rule too. The
+# detailed router narrows a wide wire as it nears a pin, and next to the
+# walkers' M6 pins that step left Rect Only violations (M6 is a rect-only
+# layer) that the later passes did not remove. Each such branch runs about 24 um from
+# its buffer on the spine.
 create_ndr -name clock_trunk -width $::env(TOP_CLOCK_TRUNK_WIDTHS) -spacing $::env(TOP_CLOCK_TRUNK_SPACINGS)
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 foreach net $::trunk_nets {
-  $net setNonDefaultRule $trunk_rule
+  set to_walker 0
+  foreach iterm [$net getITerms] {
+    if { [[[$iterm getInst] getMaster] isBlock] } { set to_walker 1 }
+  }
+  if { !$to_walker } {
+    $net setNonDefaultRule $trunk_rule
+  }
 }
 odb::dbStringProperty_create $block top_clock_taps $::clock_taps
 global_connect
