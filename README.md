@@ -18,12 +18,15 @@ files on a new machine (27 checks). The top is placed at full size with its
 own scan chains (-4.3 ps at SS), has its own clock trunk and tree (walker
 pins within 1.3 ps, every register between about 542 and 576 ps at SS on
 placement parasitics), and is globally routed with no overflow. Its
-detailed routing, GDS and `signoff run`, flat timing and the shift
-simulation of the routed top are not done.
+detailed route had 101 violations after the router's sixth pass, 36 of
+them Rect Only where wide clock wires narrow next to pins, and had not
+finished at the time of writing (`runs/top_route_2.rst`). The top's GDS,
+its `signoff run`, the ECO stage on its routed database, flat timing and
+the shift simulation of the routed top are not done.
 The RTL is frozen at commit 042cd5c. Figures come from the runs named in
 `runs/runs.rst`, made on the RTL of 042cd5c and the flow of the commit
 named in each row. The README's figures are those of the flow at commit
-768b646 and the records named beside them.
+16a0d79 and the records named beside them.
 
 ## Targets and results
 
@@ -61,31 +64,40 @@ reach the fill goal (doc/design_review.rst, S3), so the block is about
 ## What is open
 
 - Detailed routing, GDS and the whole `signoff run` of the top. Run H's
-  detailed route ended its first pass with 22,975 violations and was in
-  its second when this was written, so the insertion, skew and hold
-  figures above are from placement parasitics.
-- Timing repair after the top's detailed route. The tree's repair left
-  hold at -33.7 ps (scan_in[8] into the first flop of chain 8) and setup at
-  -18.8 ps (scan_out[8]). Repair on the global route is switched off
-  (`SKIP_INCREMENTAL_REPAIR`), because global routing must run without the
-  trunk's wide-wire rule (GRT-0228 in this OpenROAD build) and its
-  parasitics then show hold misses of up to 137 ps that the wide trunk is
-  not expected to have. An ECO stage on the routed top is to follow.
+  detailed route reached 101 violations after six passes (about four
+  hours at 12 threads), and 36 of them, Rect Only on M6 next to the west
+  walkers' clock pins and on M4 next to four trunk buffers, did not move
+  in later passes. The branches into walker clock pins now keep the
+  default width and the route stops after 20 passes; neither change has
+  been run.
+- Timing after the top's detailed route. The scripted ECO stage
+  (`make -f flow/top.mk top-eco`: extraction at both corners, hold and
+  setup repair, delay cells for what repair leaves, re-routing of the
+  touched nets only) has been tried on the global-route database and on
+  the routed walker, not on a routed top. It also gates `scan_out[9:8]`
+  with `scan_en` as the column ends already are, which removes the
+  functional-mode path from the top chains' lockup latches (-19.3 ps on
+  `scan_out[8]` after the tree). The routed walker clocks its registers
+  about 27 ps (SS) and 12 ps (FF) earlier than the views that run H's tree
+  was balanced on, so hold at the walker boundary is to be repaired there.
 - The top's cell count (52,219 after the tree against 32,000 planned),
   mostly hold buffers on scan hops (nearly every top scan flop's SI needs
   one at a 15 ps hold margin).
 - Flat timing, and insertion and skew on extracted parasitics.
 - The scan shift simulation of the routed top.
 - The walker's utilization (62.11% against 58%).
-- The top mutant bar on other draws was checked on `--seed 2` only. It
-  gave 25 of 30 (bar 26) until the slopes run got sliver triangles, whose
-  search must go down past a sloped edge that fails with B < 0. It now
-  gives 26 of 30 (survivor 26, the flat-stop rule of walker 9, is caught by
-  `+test=slopes`). The other survivors of that draw are not analysed here.
+- The top's mutants on a second draw (`--seed 2`): 26 of 30 (bar 26) and
+  18 of 20. Its six survivors were read and simulated side by side with
+  the plain top, and each is argued equivalent (`runs/mutants_seed2.rst`).
+  The arguments are not formal proofs.
 - Dead terms that the mutant analysis found in `walker_step` (two of the
   five upper sign candidates can never be selected, `saved_down` always
   equals `down_valid`). Removing them is an RTL change after the freeze and
   will cite that analysis.
+- CI took 29 minutes in its last dry run (commit 185bff1), on a machine
+  that was also routing the top, against an aim of 20. CI's walker views
+  are no longer re-timed: its three view sessions took 1.5 minutes there,
+  against about 5 minutes each before.
 
 ## Building and testing
 
