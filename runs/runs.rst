@@ -37,7 +37,8 @@ walker v19  walker  rebuild, final   +9.1      0         --       0 (GR)     0  
 top H       top     detailed place   -4.3      --        --       --         --     --      363.3 x 943.9    top_clock.rst
 top H       top     clock tree       -18.2     --        -33.7    --         --     52,219  363.3 x 943.9    top_clock.rst
 top H       top     global route     --        --        --       0 (GR)     --     52,270  363.3 x 943.9    top_clock.rst
-top H       top     detailed route   --        --        --       --         101    52,270  363.3 x 943.9    top_route_2.rst
+top H       top     detailed route   --        --        --       --         88     52,270  363.3 x 943.9    top_route_2.rst
+top I       top     clock tree       -6.1      --        -4.4     --         --     55,142  363.3 x 943.9    top_route_2.rst
 =========== ======= ================ ========= ========= ======== ========== ====== ======= ================ ===============
 
 GP is the global placer's final overflow, GR the global router's. The
@@ -52,5 +53,8 @@ The walker rebuild repeats walker v19 on a new machine. Top H is run G's
 placement with the wide clock trunk of commit 0acd12d and global routing
 without incremental repair (commit a50205f); its global-route row has no
 timing, since repair there was switched off. Its detailed-route row gives the
-violations after the router's pass 6, when the route was still running
-(36 of them Rect Only on wide clock wires).
+violations after the router's pass 8, when the route was stopped as not
+converging (36 of them Rect Only on wide clock wires). Top I is run H's placement
+with the tree of commit 16a0d79 (branches into walker clock pins at the
+default width) balanced on the routed walker's views; its cells are counted
+without taps and end caps, which gives 51,921 for run H's tree.

@@ -24,6 +24,8 @@ pass   violations  time      what was left
 4      282         21 min
 5      157         12 min    36 Rect Only on M4 and M6
 6      101         11 min    36 Rect Only on M4 and M6
+7      95          12 min    36 Rect Only on M4 and M6
+8      88          23 min    36 Rect Only on M4 and M6
 ====== =========== ========= ==========================================
 
 The first passes kept about 10 of the 12 threads busy (cpu time against
@@ -40,8 +42,20 @@ violation. The other 12 are on M4 at x = 131.088 um, on the trunk nets
 ``net30276``, next to the input pins of the BUFx16f trunk buffers on the
 spine.
 
-The router keeps going to its 64th pass, and each pass took 7 to 12 minutes
-at this stage, so the route had not finished when this record was written.
+We stopped the route at 23:12, in its ninth pass and 4 h 47 min after it
+started, since the 36 Rect Only violations had not moved for four passes
+and each pass took 11 to 23 minutes. The router writes nothing to the
+database before its last pass, so nothing of this route was kept. Pass 8
+ended with::
+
+    [INFO DRT-0199]   Number of violations = 88.
+    Viol/Layer          M2     M3     M4     V5     M6
+    CutSpcTbl            0      0      0      1      0
+    Metal Spacing       13      9      3      0      9
+    Recheck              1      4      1      0      0
+    Rect Only            0      0     12      0     24
+    Short                1      0      0      0      0
+    eolKeepOut           6      3      1      0      0
 
 Changes for the next run
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -57,6 +71,38 @@ Neither change has been run yet. The first removes the 24 violations at
 the walker pins if the cause is as read above. The 12 on M4 next to the
 trunk buffers are not explained, since the other trunk nets reach the same
 buffers' pins cleanly.
+
+Run I: the tree again
+---------------------
+
+Run I starts from run H's placement (``build/flow/huacho_rast_I``, 4
+threads, from 22:43) with the two changes above and the routed walker's
+views, so that the tree is balanced on the latency the routed walker has.
+``make -f flow/top.mk top-cts top-grt`` gave after the tree::
+
+    Walker clock pins 372.7 to 374.0 ps; their registers at about 549.3 ps.
+    Walker clock pins 372.7 to 374.0 ps (1.2 ps apart), top registers 542.7 to 561.6 ps.
+    worst slack max -6.12
+    worst slack min -4.38
+
+=========== =========== =========== ============ ============ ========= ==============
+run         SS WNS      hold WNS    walker pins  top regs     top cells hold-named cells
+=========== =========== =========== ============ ============ ========= ==============
+H           -18.2 ps    -33.7 ps    375 to 376   555 to 576   51,921    9,455
+I           -6.1 ps     -4.4 ps     373 to 374   543 to 562   55,142    12,869
+=========== =========== =========== ============ ============ ========= ==============
+
+Cells are counted here as every standard cell except taps and end caps, on
+each run's tree database (run H's count in ``top_clock.rst``, 52,219, was
+made another way). The walker registers now sit at about 549 ps, 27 ps
+earlier than run H assumed, and the top's registers follow them. Setup is
+better mostly because ``scan_out[9:8]`` are now timed at the shift period.
+The repair left hold at -4.1 ps on one endpoint (``scan_in[8]`` into a
+lane FIFO flop's SI), and the hold buffers grew to 12,869, since repair
+now reaches a 15 ps margin nearly everywhere. A smaller margin at the top
+would save many of them, since sign-off's hold already carries 10 ps of
+uncertainty. The 214 remaining rules (eight fewer than run H's) were taken
+off for global routing.
 
 ECO stage
 ---------

@@ -15,12 +15,14 @@ broadcast launch, the spine return and the port registers. It has no SRAMs.
 **Status.** Not signed off. The walker is routed to GDS, and its whole
 `signoff run` ends SIGNOFF PASS again after a rebuild from the committed
 files on a new machine (27 checks). The top is placed at full size with its
-own scan chains (-4.3 ps at SS), has its own clock trunk and tree (walker
-pins within 1.3 ps, every register between about 542 and 576 ps at SS on
-placement parasitics), and is globally routed with no overflow. Its
-detailed route had 101 violations after the router's sixth pass, 36 of
-them Rect Only where wide clock wires narrow next to pins, and had not
-finished at the time of writing (`runs/top_route_2.rst`). The top's GDS,
+own scan chains (-4.3 ps at SS) and has its own clock trunk and tree. Run
+I's tree, balanced on the routed walker's views, puts the walker pins within
+1.2 ps and the top's registers at 543 to 562 ps at SS on placement
+parasitics, with setup at -6.1 ps and hold at -4.4 ps after its repair.
+Run H, the tree before it, was globally routed with no overflow. Its
+detailed route had 88 violations after the router's eighth pass, 36 of
+them Rect Only where wide clock wires narrow next to pins, and was stopped
+there as not converging (`runs/top_route_2.rst`). The top's GDS,
 its `signoff run`, the ECO stage on its routed database, flat timing and
 the shift simulation of the routed top are not done.
 The RTL is frozen at commit 042cd5c. Figures come from the runs named in
@@ -41,10 +43,10 @@ named in each row. The README's figures are those of the flow at commit
 | SLVT share | at most 32% of cells | walker 21.0% routed; top 20.8% placed (`check-vt`, run F) | walker final, top F | met |
 | top placed setup at SS | within 5% of the period | -4.3 ps (run H, walker views from its tree database); -2.1 ps (run G) | `runs/top_clock.rst`, `runs/top_place_4.rst` | met |
 | top global route overflow | none | 0 (runs E, F, G placed; run H after its tree) | `runs/top_clock.rst`, `runs/top_place_4.rst` | met |
-| top cells | planned 32,000 | 40,139 placed with scan (run G); 52,219 after run H's tree, 9,455 of them hold buffers | top G, H | over |
-| clock insertion to any flop | 595 ps | walker pins 375 ps, top registers 555 to 576 ps, walker registers about 542 to 576 ps (placement parasitics, SS) | top H tree, `runs/top_clock.rst` | met before routing, not measured on extraction |
-| block-wide skew | 100 ps | about 34 ps at placement parasitics; walker pins within 1.3 ps | top H tree | not measured on extraction |
-| top hold at FF after the tree | signoff `slack` | -33.7 ps after the tree's repair (run H), against -83.3 ps in run E | top H tree | open |
+| top cells | planned 32,000 | 40,139 placed with scan (run G); after the tree 51,921 in run H and 55,142 in run I, 9,455 and 12,869 of them hold buffers (taps and end caps left out) | top G, H, I, `runs/top_route_2.rst` | over |
+| clock insertion to any flop | 595 ps | run I: walker pins 373 to 374 ps, top registers 543 to 562 ps, walker registers at about 549 ps by the routed walker's view (placement parasitics, SS) | top I tree, `runs/top_route_2.rst` | met before routing, not measured on extraction |
+| block-wide skew | 100 ps | top registers 19 ps apart at placement parasitics, walker pins 1.2 ps apart, walker registers at about 549 ps by its view (run I); the spread over every flop is not measured | top I tree | not measured on extraction |
+| top hold after the tree | signoff `slack` | -4.4 ps after the tree's repair in run I (one endpoint, `scan_in[8]` into a lane FIFO flop), -33.7 ps in run H, -83.3 ps in run E | top I tree | open |
 | walker Liberty views against extraction | within 10 ps | 8.0 ps at SS, 4.2 at TT, 2.3 at FF on 3,176 port paths each, early and late (views with early twin arcs) | `make -f flow/flow.mk walker-views-check` on the rebuilt walker | met |
 | mutants, default draw | 85% of 30, 70% of 20 | walker 100% and 100%; top 90% and 90% | CI at 74a6712 | met |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI at 74a6712 | met |
@@ -64,10 +66,10 @@ reach the fill goal (doc/design_review.rst, S3), so the block is about
 ## What is open
 
 - Detailed routing, GDS and the whole `signoff run` of the top. Run H's
-  detailed route reached 101 violations after six passes (about four
-  hours at 12 threads), and 36 of them, Rect Only on M6 next to the west
-  walkers' clock pins and on M4 next to four trunk buffers, did not move
-  in later passes. The branches into walker clock pins now keep the
+  detailed route reached 88 violations after eight passes (4 h 47 min at
+  12 threads) and was stopped, since 36 of them, Rect Only on M6 next to
+  the west walkers' clock pins and on M4 next to four trunk buffers, had
+  not moved for four passes. Nothing of it was kept. The branches into walker clock pins now keep the
   default width and the route stops after 20 passes; neither change has
   been run.
 - Timing after the top's detailed route. The scripted ECO stage
@@ -94,10 +96,6 @@ reach the fill goal (doc/design_review.rst, S3), so the block is about
   five upper sign candidates can never be selected, `saved_down` always
   equals `down_valid`). Removing them is an RTL change after the freeze and
   will cite that analysis.
-- CI took 29 minutes in its last dry run (commit 185bff1), on a machine
-  that was also routing the top, against an aim of 20. CI's walker views
-  are no longer re-timed: its three view sessions took 1.5 minutes there,
-  against about 5 minutes each before.
 
 ## Building and testing
 
@@ -109,6 +107,10 @@ It checks the lock, runs both benches with coverage and mutants, runs the
 reference model's checks, takes the walker through global placement with
 its flow gate and floorplan check, synthesizes the top, and runs
 `signoff run --early` on each level.
+A clean-clone dry run of commit 1ab605c with an empty HOME took 19 min
+50 s on a machine that was also routing the top. CI's walker views are not
+re-timed (three view sessions in 1.5 minutes, against about 5 minutes each
+re-timed), since they serve only the top's synthesis.
 
 `make -k signoff` builds both levels from the sources to GDS, runs
 `signoff run` on each, and then the project's own checks with their
