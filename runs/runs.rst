@@ -39,6 +39,7 @@ top H       top     clock tree       -18.2     --        -33.7    --         -- 
 top H       top     global route     --        --        --       0 (GR)     --     52,270  363.3 x 943.9    top_clock.rst
 top H       top     detailed route   --        --        --       --         88     52,270  363.3 x 943.9    top_route_2.rst
 top I       top     clock tree       -6.1      --        -4.4     --         --     55,142  363.3 x 943.9    top_route_2.rst
+top I       top     global route     --        --        --       0 (GR)     --     55,142  363.3 x 943.9    top_route_2.rst
 =========== ======= ================ ========= ========= ======== ========== ====== ======= ================ ===============
 
 GP is the global placer's final overflow, GR the global router's. The

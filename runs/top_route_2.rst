@@ -102,7 +102,20 @@ lane FIFO flop's SI), and the hold buffers grew to 12,869, since repair
 now reaches a 15 ps margin nearly everywhere. A smaller margin at the top
 would save many of them, since sign-off's hold already carries 10 ps of
 uncertainty. The 214 remaining rules (eight fewer than run H's) were taken
-off for global routing.
+off for global routing, which ended with no overflow after 14 minutes
+(32 minutes for the stage)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1583115        231231           14.61%             0 /  0 /  0
+    M3             2068769        897214           43.37%             0 /  0 /  0
+    M4             1589555        203989           12.83%             0 /  0 /  0
+    M5             1518072        348207           22.94%             0 /  0 /  0
+    Total          8700096       1834248           21.08%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1162437 um
+
+M3 carries the most demand, and M2 and M3 held most of run H's early
+detailed-route violations. Run I's detailed route is the next step; it was
+not started, since it would not have ended before this record landed.
 
 ECO stage
 ---------

@@ -18,8 +18,9 @@ files on a new machine (27 checks). The top is placed at full size with its
 own scan chains (-4.3 ps at SS) and has its own clock trunk and tree. Run
 I's tree, balanced on the routed walker's views, puts the walker pins within
 1.2 ps and the top's registers at 543 to 562 ps at SS on placement
-parasitics, with setup at -6.1 ps and hold at -4.4 ps after its repair.
-Run H, the tree before it, was globally routed with no overflow. Its
+parasitics, with setup at -6.1 ps and hold at -4.4 ps after its repair,
+and it is globally routed with no overflow. Run H, the tree before it, was
+routed in detail too. Its
 detailed route had 88 violations after the router's eighth pass, 36 of
 them Rect Only where wide clock wires narrow next to pins, and was stopped
 there as not converging (`runs/top_route_2.rst`). The top's GDS,
@@ -42,7 +43,7 @@ named in each row. The README's figures are those of the flow at commit
 | walker utilization | 58% | 58% at the floorplan, 62.11% routed (`make -f flow/checks.mk check-util`) | walker final | missed |
 | SLVT share | at most 32% of cells | walker 21.0% routed; top 20.8% placed (`check-vt`, run F) | walker final, top F | met |
 | top placed setup at SS | within 5% of the period | -4.3 ps (run H, walker views from its tree database); -2.1 ps (run G) | `runs/top_clock.rst`, `runs/top_place_4.rst` | met |
-| top global route overflow | none | 0 (runs E, F, G placed; run H after its tree) | `runs/top_clock.rst`, `runs/top_place_4.rst` | met |
+| top global route overflow | none | 0 (runs E, F, G placed; runs H and I after their trees) | `runs/top_clock.rst`, `runs/top_route_2.rst`, `runs/top_place_4.rst` | met |
 | top cells | planned 32,000 | 40,139 placed with scan (run G); after the tree 51,921 in run H and 55,142 in run I, 9,455 and 12,869 of them hold buffers (taps and end caps left out) | top G, H, I, `runs/top_route_2.rst` | over |
 | clock insertion to any flop | 595 ps | run I: walker pins 373 to 374 ps, top registers 543 to 562 ps, walker registers at about 549 ps by the routed walker's view (placement parasitics, SS) | top I tree, `runs/top_route_2.rst` | met before routing, not measured on extraction |
 | block-wide skew | 100 ps | top registers 19 ps apart at placement parasitics, walker pins 1.2 ps apart, walker registers at about 549 ps by its view (run I); the spread over every flop is not measured | top I tree | not measured on extraction |
