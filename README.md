@@ -19,11 +19,10 @@ own scan chains (-4.3 ps at SS) and has its own clock trunk and tree. Run
 I's tree, balanced on the routed walker's views, puts the walker pins within
 1.2 ps and the top's registers at 543 to 562 ps at SS on placement
 parasitics, with setup at -6.1 ps and hold at -4.4 ps after its repair,
-and it is globally routed with no overflow. Run H, the tree before it, was
-routed in detail too. Its
-detailed route had 88 violations after the router's eighth pass, 36 of
-them Rect Only where wide clock wires narrow next to pins, and was stopped
-there as not converging (`runs/top_route_2.rst`). The top's GDS,
+and it is globally routed with no overflow. The detailed route of run H,
+the tree before it, had 88 violations after the router's eighth pass, 36
+of them Rect Only where wide clock wires narrow next to pins, and was
+stopped there as not converging (`runs/top_route_2.rst`). The top's GDS,
 its `signoff run`, the ECO stage on its routed database, flat timing and
 the shift simulation of the routed top are not done.
 The RTL is frozen at commit 042cd5c. Figures come from the runs named in
