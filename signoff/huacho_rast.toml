@@ -1,5 +1,7 @@
 include = "signoff/huacho_rast.limits.toml"
 design = "designs/huacho_rast.json"
+# The top holds sixteen walkers: every tool of the run gets three times its usual time-out.
+patience = 3
 
 # The flow's folder and the walker's views can be moved with -D, as the
 # flow's TOP_WORK and WALKER_VIEWS can.

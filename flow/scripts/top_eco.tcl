@@ -74,6 +74,41 @@ report_checks -path_delay max -group_path_count 10 -format end -scenes slow
 report_checks -path_delay min -group_path_count 20 -format end -scenes fast
 report_checks -path_delay min -group_path_count 20 -format end -scenes slow
 
+# NETS LEFT WITH VIOLATIONS
+# Signal nets that the detailed route's last report names are routed again here. A ruled net among them keeps the
+# default width from now on: where the router tapers a wide wire into a narrow pin it leaves Rect Only shapes that
+# its later passes do not move (seen next to trunk buffers' inputs on M4 and walker clock pins on M6).
+set drc_nets {}
+set route_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if { [file exists $route_report] } {
+  set stream [open $route_report]
+  foreach line [split [read $stream] "\n"] {
+    if { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
+      foreach source [regexp -all -inline {net:\S+} $sources] {
+        lappend drc_nets [string range $source 4 end]
+      }
+    }
+  }
+  close $stream
+} else {
+  utl::warn FLW 813 "No detailed-route report $route_report: no net is routed again for its violations."
+}
+set unruled 0
+set drc_rerouted 0
+foreach name [lsort -unique $drc_nets] {
+  set net [$block findNet $name]
+  if { $net == "NULL" || [$net getSigType] ne "SIGNAL" } { continue }
+  if { [$net getNonDefaultRule] != "NULL" } {
+    $net setNonDefaultRule NULL
+    incr unruled
+  }
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr drc_rerouted
+  }
+}
+utl::info FLW 814 "Violations of the detailed route: wires taken off $drc_rerouted signal nets, rules off $unruled of them."
+
 # NON-DEFAULT RULES
 # The global router stops on ruled nets (see top_grt.tcl): the rules come off for the incremental global route and
 # go back before detailed routing. None of these nets is touched, so their wide wires stay as routed.
@@ -176,8 +211,24 @@ foreach { net rule } $ruled {
   $net setNonDefaultRule $rule
 }
 utl::info FLW 806 "Non-default rules put back on [expr { [llength $ruled] / 2 }] nets."
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-  -droute_end_iter 64 -verbose 1
+# The router can stop early on a pin of an untouched net that it finds without an access point (DRT-1231): that
+# net's wires come off too and the route starts again, at most three times.
+for { set attempt 1 } { 1 } { incr attempt } {
+  if { ![catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+                   -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter 64 -verbose 1 } message] } {
+    break
+  }
+  if { $attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name] } {
+    utl::error FLW 815 "Detailed route of the ECO stopped: $message"
+  }
+  set iterm [$block findITerm $pin_name]
+  if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+    utl::error FLW 816 "Detailed route of the ECO stopped on $pin_name, which is not a connected pin: $message"
+  }
+  set net [$iterm getNet]
+  if { [$net getWire] ne "NULL" } { odb::dbWire_destroy [$net getWire] }
+  utl::warn FLW 817 "Detailed route stopped on $pin_name; wires taken off [$net getName], route started again."
+}
 
 # FILL
 filler_placement $::env(FILL_CELLS)
