@@ -40,6 +40,10 @@ top H       top     global route     --        --        --       0 (GR)     -- 
 top H       top     detailed route   --        --        --       --         88     52,270  363.3 x 943.9    top_route_2.rst
 top I       top     clock tree       -6.1      --        -4.4     --         --     55,142  363.3 x 943.9    top_route_2.rst
 top I       top     global route     --        --        --       0 (GR)     --     55,142  363.3 x 943.9    top_route_2.rst
+top I       top     detailed route   --        --        --       --         131    55,142  363.3 x 943.9    top_route_3.rst
+top J       top     global route     --        --        --       16 (GR)    --     55,142  363.3 x 943.9    top_route_3.rst
+top K       top     global route     --        --        --       0 (GR)     --     55,142  363.3 x 943.9    top_route_3.rst
+top L       top     global route     --        --        --       0 (GR)     --     55,142  363.3 x 943.9    top_route_3.rst
 =========== ======= ================ ========= ========= ======== ========== ====== ======= ================ ===============
 
 GP is the global placer's final overflow, GR the global router's. The
@@ -58,4 +62,11 @@ violations after the router's pass 8, when the route was stopped as not
 converging (36 of them Rect Only on wide clock wires). Top I is run H's placement
 with the tree of commit 16a0d79 (branches into walker clock pins at the
 default width) balanced on the routed walker's views; its cells are counted
-without taps and end caps, which gives 51,921 for run H's tree.
+without taps and end caps, which gives 51,921 for run H's tree. Run I's
+detailed-route row gives the violations after pass 5; the route was stopped
+in pass 6, since 18 Rect Only violations on M4 trunk wires could not move
+and its 20 passes would not have ended in the session. Top J routes run I's
+tree globally again with layer adjustments of 0.45 on M2 and M3 (commit
+of its record); it failed with 16 overflows. Top K and top L keep M2 and M4
+near 0.25 and take 0.4 off M3; both route without overflow, and run L's
+values became the flow's.

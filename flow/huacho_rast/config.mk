@@ -92,7 +92,12 @@ export LAYER_PARASITICS_FILE = $(TOP_SCRIPTS)/top_rc.tcl
 export TOP_CLOCK_PORT = clk
 export TOP_CLOCK_BUFFER = BUFx16f_ASAP7_75t_SL
 export TOP_CLOCK_REPEATER_SPACING = 200
-export TOP_CLOCK_TRUNK_WIDTHS = M4 0.12 M5 0.12 M6 0.16 M7 0.16
+# M4 keeps its minimum width: the trunk drops from M5 through M4 to each
+# buffer's pin, and where the router narrowed a 0.12 um M4 wire there it left
+# Rect Only shapes (M4 is a rect-only layer) that no later pass moved, on six
+# trunk nets of run I's detailed route. top_route.tcl applies these widths to
+# a database whose rule was made with others.
+export TOP_CLOCK_TRUNK_WIDTHS = M4 0.024 M5 0.12 M6 0.16 M7 0.16
 export TOP_CLOCK_TRUNK_SPACINGS = M4 0.072 M5 0.072 M6 0.072 M7 0.072
 export TOP_CLOCK_LAYERS = M4-M7
 export TOP_CLOCK_FOOT_LEAD = 180
@@ -111,10 +116,18 @@ export TOP_REPAIR_SDC = $(PROJECT_ROOT)/constraints/huacho_rast_flow.sdc
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_grt.tcl
+# Capacity taken off each layer for global routing (top_grt.tcl), in place of
+# the platform's 0.25 on all. With 0.25, run I's global route put 43% of M3's
+# tracks to use against 23% of M5 and 6% of M7, the spine's long vertical nets
+# on M3 among the cells' pins, and its detailed route began with 22,491
+# violations. More is taken off M3 so that long nets climb: run L, with these
+# values, put 20% less demand on M3 and had no overflow (0.45 on M2 and M3,
+# run J, overflowed where the spine meets the foot).
+export TOP_GRT_LAYER_ADJUSTMENTS = M2 0.3 M3 0.4 M4 0.2 M5 0.1 M6 0.1 M7 0.1
 export PRE_DETAIL_ROUTE_TCL = $(TOP_SCRIPTS)/top_route.tcl
-# The first four passes take about three hours here, and later passes each
-# take 5 to 12 minutes for what is left, so routing stops after 20 and what
-# remains goes to sign-off's DRC and the pending list.
+# The first four passes took about three hours in runs H and I, and later
+# passes 11 to 23 minutes each for what was left, so routing stops after 20
+# and what remains goes to the ECO stage, which routes those nets again.
 export DETAILED_ROUTE_END_ITERATION = 20
 # Global routing runs without the trunk's wide-wire rule (see top_grt.tcl), so
 # its parasitics put the trunk at five times its resistance and show false

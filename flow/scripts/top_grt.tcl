@@ -1,6 +1,12 @@
 # CLOCK LAYERS
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(TOP_CLOCK_LAYERS)
 
+# LAYER ADJUSTMENTS
+foreach { layer adjustment } $::env(TOP_GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+utl::info FLW 794 "Global routing capacity taken off by layer: $::env(TOP_GRT_LAYER_ADJUSTMENTS)."
+
 # NON-DEFAULT RULES
 # This build's global router stops with GRT-0228 (an edge usage of 65,446
 # tracks, an underflow) as soon as nets carry a non-default rule. The rules

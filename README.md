@@ -18,17 +18,20 @@ files on a new machine (27 checks). The top is placed at full size with its
 own scan chains (-4.3 ps at SS) and has its own clock trunk and tree. Run
 I's tree, balanced on the routed walker's views, puts the walker pins within
 1.2 ps and the top's registers at 543 to 562 ps at SS on placement
-parasitics, with setup at -6.1 ps and hold at -4.4 ps after its repair,
-and it is globally routed with no overflow. The detailed route of run H,
-the tree before it, had 88 violations after the router's eighth pass, 36
-of them Rect Only where wide clock wires narrow next to pins, and was
-stopped there as not converging (`runs/top_route_2.rst`). The top's GDS,
-its `signoff run`, the ECO stage on its routed database, flat timing and
-the shift simulation of the routed top are not done.
+parasitics, with setup at -6.1 ps and hold at -4.4 ps after its repair.
+Run I's detailed route reached 131 violations after its pass 5 (six
+passes, 3 h 55 min at 14 threads) and was stopped in the next: 18 of them, Rect Only
+where wide trunk wires narrow on M4 next to buffer pins, had not moved in
+run H either, so the router could not reach zero before its 20th pass
+(`runs/top_route_3.rst`). The trunk now keeps M4 at minimum width, and
+global routing takes more capacity off M3 (run L: 20% less demand on M3,
+no overflow), so that the spine's long nets climb to M5 and M7. The top's
+GDS, its `signoff run`, the ECO stage on its routed database, flat timing
+and the shift simulation of the routed top are not done.
 The RTL is frozen at commit 042cd5c. Figures come from the runs named in
 `runs/runs.rst`, made on the RTL of 042cd5c and the flow of the commit
-named in each row. The README's figures are those of the flow at commit
-16a0d79 and the records named beside them.
+named in each row. The README's figures are those of the flow at the commit that
+records run L and the records named beside them.
 
 ## Targets and results
 
@@ -42,7 +45,7 @@ named in each row. The README's figures are those of the flow at commit
 | walker utilization | 58% | 58% at the floorplan, 62.11% routed (`make -f flow/checks.mk check-util`) | walker final | missed |
 | SLVT share | at most 32% of cells | walker 21.0% routed; top 20.8% placed (`check-vt`, run F) | walker final, top F | met |
 | top placed setup at SS | within 5% of the period | -4.3 ps (run H, walker views from its tree database); -2.1 ps (run G) | `runs/top_clock.rst`, `runs/top_place_4.rst` | met |
-| top global route overflow | none | 0 (runs E, F, G placed; runs H and I after their trees) | `runs/top_clock.rst`, `runs/top_route_2.rst`, `runs/top_place_4.rst` | met |
+| top global route overflow | none | 0 (runs E, F, G placed; runs H, I and L after their trees; run J, with 0.45 off M2 and M3, had 16) | `runs/top_clock.rst`, `runs/top_route_2.rst`, `runs/top_route_3.rst`, `runs/top_place_4.rst` | met |
 | top cells | planned 32,000 | 40,139 placed with scan (run G); after the tree 51,921 in run H and 55,142 in run I, 9,455 and 12,869 of them hold buffers (taps and end caps left out) | top G, H, I, `runs/top_route_2.rst` | over |
 | clock insertion to any flop | 595 ps | run I: walker pins 373 to 374 ps, top registers 543 to 562 ps, walker registers at about 549 ps by the routed walker's view (placement parasitics, SS) | top I tree, `runs/top_route_2.rst` | met before routing, not measured on extraction |
 | block-wide skew | 100 ps | top registers 19 ps apart at placement parasitics, walker pins 1.2 ps apart, walker registers at about 549 ps by its view (run I); the spread over every flop is not measured | top I tree | not measured on extraction |
@@ -66,12 +69,15 @@ reach the fill goal (doc/design_review.rst, S3), so the block is about
 ## What is open
 
 - Detailed routing, GDS and the whole `signoff run` of the top. Run H's
-  detailed route reached 88 violations after eight passes (4 h 47 min at
-  12 threads) and was stopped, since 36 of them, Rect Only on M6 next to
-  the west walkers' clock pins and on M4 next to four trunk buffers, had
-  not moved for four passes. Nothing of it was kept. The branches into walker clock pins now keep the
-  default width and the route stops after 20 passes; neither change has
-  been run.
+  detailed route reached 88 violations after its pass 8 and run I's 131
+  after its pass 5; both were stopped, since Rect Only violations where the
+  router narrows wide clock wires next to pins did not move. Run I showed
+  that the default width cured those next to the walkers' M6 clock pins;
+  the 18 on M4 at trunk buffers are the target of the trunk's new M4
+  width, and the ECO stage now routes again every net that the route's
+  last report names. Run L (run I's tree, new layer adjustments) is
+  globally routed without overflow; its detailed route, about four hours,
+  is the next run.
 - Timing after the top's detailed route. The scripted ECO stage
   (`make -f flow/top.mk top-eco`: extraction at both corners, hold and
   setup repair, delay cells for what repair leaves, re-routing of the
@@ -79,12 +85,11 @@ reach the fill goal (doc/design_review.rst, S3), so the block is about
   the routed walker, not on a routed top. It also gates `scan_out[9:8]`
   with `scan_en` as the column ends already are, which removes the
   functional-mode path from the top chains' lockup latches (-19.3 ps on
-  `scan_out[8]` after the tree). The routed walker clocks its registers
-  about 27 ps (SS) and 12 ps (FF) earlier than the views that run H's tree
-  was balanced on, so hold at the walker boundary is to be repaired there.
-- The top's cell count (52,219 after the tree against 32,000 planned),
-  mostly hold buffers on scan hops (nearly every top scan flop's SI needs
-  one at a 15 ps hold margin).
+  `scan_out[8]` after the tree). Run I's tree (and run L, which shares
+  it) is balanced on the routed walker's views.
+- The top's cell count (55,142 after run I's tree against 32,000 planned),
+  12,869 of them hold buffers, mostly on scan hops (nearly every top scan
+  flop's SI needs one at a 15 ps hold margin).
 - Flat timing, and insertion and skew on extracted parasitics.
 - The scan shift simulation of the routed top.
 - The walker's utilization (62.11% against 58%).
