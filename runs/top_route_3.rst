@@ -121,3 +121,22 @@ less wire, so its values are now the flow's (``TOP_GRT_LAYER_ADJUSTMENTS``
 in the top's configuration). Its detailed route was started at 05:35 with
 14 threads, the trunk's M4 at 0.024 um, to compare its first pass with run
 I's; it cannot end in this session.
+
+Run L's first pass against run I's, by the router's progress lines (run L
+shared the machine with a CI dry run of 4 jobs from 05:36 to 06:04, so its
+times are longer and are not compared):
+
+========= =========== ===========
+progress  run I       run L
+========= =========== ===========
+10%       2,448       2,079
+20%       5,879       6,047
+30%       6,005       6,140
+40%       9,355       8,745
+50%       10,038      9,371
+60%       10,302      9,642
+========= =========== ===========
+
+At 60% of pass 0 run L has 6% fewer violations than run I. That is a small
+gain; the route was stopped at 06:12 with the session, so neither its first
+pass nor its convergence past the M4 steps is known.
