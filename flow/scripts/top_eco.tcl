@@ -213,21 +213,33 @@ foreach { net rule } $ruled {
 utl::info FLW 806 "Non-default rules put back on [expr { [llength $ruled] / 2 }] nets."
 # The router can stop early on a pin of an untouched net that it finds without an access point (DRT-1231): that
 # net's wires come off too and the route starts again, at most three times.
-for { set attempt 1 } { 1 } { incr attempt } {
-  if { ![catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-                   -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter 64 -verbose 1 } message] } {
-    break
+proc eco_detailed_route { block report } {
+  for { set attempt 1 } { 1 } { incr attempt } {
+    if { ![catch { detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+                     -droute_end_iter $::env(TOP_ECO_ROUTE_PASSES) -verbose 1 } message] } {
+      return
+    }
+    if { $attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name] } {
+      utl::error FLW 815 "Detailed route of the ECO stopped: $message"
+    }
+    set iterm [$block findITerm $pin_name]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+      utl::error FLW 816 "Detailed route of the ECO stopped on $pin_name, which is not a connected pin: $message"
+    }
+    set net [$iterm getNet]
+    if { [$net getWire] ne "NULL" } { odb::dbWire_destroy [$net getWire] }
+    utl::warn FLW 817 "Detailed route stopped on $pin_name; wires taken off [$net getName], route started again."
   }
-  if { $attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name] } {
-    utl::error FLW 815 "Detailed route of the ECO stopped: $message"
-  }
-  set iterm [$block findITerm $pin_name]
-  if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
-    utl::error FLW 816 "Detailed route of the ECO stopped on $pin_name, which is not a connected pin: $message"
-  }
-  set net [$iterm getNet]
-  if { [$net getWire] ne "NULL" } { odb::dbWire_destroy [$net getWire] }
-  utl::warn FLW 817 "Detailed route stopped on $pin_name; wires taken off [$net getName], route started again."
+}
+eco_detailed_route $block $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+
+# ANTENNAS
+# The routing stage leaves antenna repair to this one (SKIP_ANTENNA_REPAIR_POST_DRT): diodes go in once, and the nets
+# that get them are routed again.
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas_before.log]
+utl::info FLW 818 "Antenna check after the ECO's route: $antenna_nets nets in violation."
+if { $antenna_nets > 0 && [repair_antennas] } {
+  eco_detailed_route $block $::env(REPORTS_DIR)/5_4_eco_antenna_drc.rpt
 }
 
 # FILL
