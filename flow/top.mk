@@ -19,7 +19,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # Reports, pictures and checks read what the last top-place left, so that
 # a changed RTL file does not start the flow again underneath them.
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-gds top-report top-image \
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-gds top-report top-image top-image-route \
         top-floorplan-check top-floorplan-check-fails top-clean
 
 top-synth:
@@ -70,6 +70,10 @@ top-image:
 	echo "read_db $(TOP_PLACED_ODB); write_def $(TOP_RESULTS)/3_place.def" | openroad -no_init -exit
 	$(TOP_IMAGE) -rd png=$(TOP_WORK)/top_place.png
 	$(TOP_IMAGE) -rd congestion=$(TOP_REPORTS)/top_place_congestion.rpt -rd png=$(TOP_WORK)/top_congestion.png
+
+# The README's picture of the routed top is the final report's view, scaled down with ImageMagick.
+top-image-route:
+	convert $(TOP_REPORTS)/final_all.webp.png -resize 280x -colors 64 -strip $(CURDIR)/doc/huacho_rast_route.png
 
 top-floorplan-check:
 	TOP_CHECK_ODB=$(TOP_PLACED_ODB) TOP_CHECK_CONFIG=$(TOP_CONFIG) \
