@@ -44,6 +44,7 @@ top I       top     detailed route   --        --        --       --         131
 top J       top     global route     --        --        --       16 (GR)    --     55,142  363.3 x 943.9    top_route_3.rst
 top K       top     global route     --        --        --       0 (GR)     --     55,142  363.3 x 943.9    top_route_3.rst
 top L       top     global route     --        --        --       0 (GR)     --     55,142  363.3 x 943.9    top_route_3.rst
+top L       top     detailed route   --        --        --       --         98     55,142  363.3 x 943.9    top_route_4.rst
 =========== ======= ================ ========= ========= ======== ========== ====== ======= ================ ===============
 
 GP is the global placer's final overflow, GR the global router's. The
@@ -69,4 +70,6 @@ and its 20 passes would not have ended in the session. Top J routes run I's
 tree globally again with layer adjustments of 0.45 on M2 and M3 (commit
 of its record); it failed with 16 overflows. Top K and top L keep M2 and M4
 near 0.25 and take 0.4 off M3; both route without overflow, and run L's
-values became the flow's.
+values became the flow's. Run L's detailed-route row gives the violations
+after pass 4 (none of them Rect Only); its pass 5 ran on one thread for more
+than 90 minutes at 60%, and the route ended with the session.

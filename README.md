@@ -19,19 +19,22 @@ own scan chains (-4.3 ps at SS) and has its own clock trunk and tree. Run
 I's tree, balanced on the routed walker's views, puts the walker pins within
 1.2 ps and the top's registers at 543 to 562 ps at SS on placement
 parasitics, with setup at -6.1 ps and hold at -4.4 ps after its repair.
-Run I's detailed route reached 131 violations after its pass 5 (six
-passes, 3 h 55 min at 14 threads) and was stopped in the next: 18 of them, Rect Only
-where wide trunk wires narrow on M4 next to buffer pins, had not moved in
-run H either, so the router could not reach zero before its 20th pass
-(`runs/top_route_3.rst`). The trunk now keeps M4 at minimum width, and
-global routing takes more capacity off M3 (run L: 20% less demand on M3,
-no overflow), so that the spine's long nets climb to M5 and M7. The top's
-GDS, its `signoff run`, the ECO stage on its routed database, flat timing
-and the shift simulation of the routed top are not done.
+Run I's detailed route reached 131 violations after its pass 5 and was
+stopped: 18 Rect Only steps where wide trunk wires narrow on M4 next to
+buffer pins did not move (`runs/top_route_3.rst`). With the trunk's M4 at
+minimum width and more capacity taken off M3 in global routing, run L
+routed to 98 violations after pass 4, none of them Rect Only, in 2 h 48 min
+against run I's 3 h 29 min for the same passes; its pass 5 then ran on one
+thread for more than 90 minutes and the route ended with the session
+(`runs/top_route_4.rst`). The route now stops after pass 4 and leaves the
+rest to the ECO stage. The top's GDS, its whole `signoff run`, the ECO
+stage on its routed database, flat timing and the shift simulation of the
+routed top are not done. On run L's synthesized netlist, a partial
+`signoff run` (`--only design,bench,coverage,mutants,size`) passed all five.
 The RTL is frozen at commit 042cd5c. Figures come from the runs named in
 `runs/runs.rst`, made on the RTL of 042cd5c and the flow of the commit
 named in each row. The README's figures are those of the flow at the commit that
-records run L and the records named beside them.
+records run L's detailed route and the records named beside them.
 
 ## Targets and results
 
@@ -56,7 +59,7 @@ records run L and the records named beside them.
 | scan chains shift intact | own check | rebuilt routed walker: 4 chains of 1,168 and 1,169 flops, 3,509 cycles, no failure; top: 10 chains of 5,711 to 9,352 flops shifted intact on run G's placed netlist | `make -f flow/checks.mk check-scan-walker`, `runs/rebuild.rst`, `runs/top_place_4.rst` | met at placement, top not routed |
 | channels | at most 10 um | 2.16 um widest, columns abutted (run F) | `check-channels` | met |
 | control outputs known after reset | own check (Icarus, four-state) | every control output known at both levels | `runs/checks.rst` | met |
-| whole `signoff run`, top | signoff | not run | -- | open |
+| whole `signoff run`, top | signoff | not run; a partial run (`--only design,bench,coverage,mutants,size`) on run L's synthesized netlist passed all five | `runs/top_route_4.rst` | open |
 | flat timing across the hierarchy | own check | not run on routed data | -- | open |
 
 Every open item of the walker's sign-off stands in `signoff/pending` with
@@ -69,20 +72,20 @@ reach the fill goal (doc/design_review.rst, S3), so the block is about
 ## What is open
 
 - Detailed routing, GDS and the whole `signoff run` of the top. Run H's
-  detailed route reached 88 violations after its pass 8 and run I's 131
-  after its pass 5; both were stopped, since Rect Only violations where the
-  router narrows wide clock wires next to pins did not move. Run I showed
-  that the default width cured those next to the walkers' M6 clock pins;
-  the 18 on M4 at trunk buffers are the target of the trunk's new M4
-  width, and the ECO stage now routes again every net that the route's
-  last report names. Run L (run I's tree, new layer adjustments) is
-  globally routed without overflow; its detailed route, about four hours,
-  is the next run.
+  detailed route was stopped at 88 violations after its pass 8 and run I's
+  at 131 after its pass 5, on Rect Only steps at wide clock wires that did
+  not move. Run L (run I's tree, the trunk's M4 at minimum width, new layer
+  adjustments) had none of those and reached 98 violations after pass 4,
+  but its pass 5 ran on one thread for more than 90 minutes and ended with
+  the session, so no routed top exists yet. The route now stops after pass
+  4 (about three hours at 14 threads), and the ECO stage routes again every
+  net that its last report names.
 - Timing after the top's detailed route. The scripted ECO stage
   (`make -f flow/top.mk top-eco`: extraction at both corners, hold and
   setup repair, delay cells for what repair leaves, re-routing of the
-  touched nets only) has been tried on the global-route database and on
-  the routed walker, not on a routed top. It also gates `scan_out[9:8]`
+  touched nets only, then antenna repair, which the routing stage now
+  leaves to it) has been tried on the global-route database and on the
+  routed walker, not on a routed top, and not with antenna repair. It also gates `scan_out[9:8]`
   with `scan_en` as the column ends already are, which removes the
   functional-mode path from the top chains' lockup latches (-19.3 ps on
   `scan_out[8]` after the tree). Run I's tree (and run L, which shares
