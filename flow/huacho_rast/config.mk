@@ -126,11 +126,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_grt.tcl
 export TOP_GRT_LAYER_ADJUSTMENTS = M2 0.3 M3 0.4 M4 0.2 M5 0.1 M6 0.1 M7 0.1
 export PRE_DETAIL_ROUTE_TCL = $(TOP_SCRIPTS)/top_route.tcl
 # Passes 0 to 4 took 2 h 48 min in run L (20,496 violations after pass 0,
-# 98 after pass 4). Its pass 5, the first "guides tiles" pass, reached 60%
-# in 24 minutes and then ran on one thread for more than an hour, the other
-# 13 idle. Routing stops after five passes, and what remains goes to the
-# ECO stage, which routes those nets again.
-export DETAILED_ROUTE_END_ITERATION = 5
+# 98 after pass 4). Its pass 5, the first "guides tiles" pass, ran on one
+# thread for most of its 2 h 48 min, the other 13 idle, and left 40. The
+# router runs passes 0 to the number given (run L, given 6, began a pass 6),
+# so routing stops after pass 4, and what remains goes to the ECO stage,
+# which routes those nets again.
+export DETAILED_ROUTE_END_ITERATION = 4
 # Antenna repair runs in the ECO stage, after its own detailed route: here
 # each repair would start a whole detailed route of the top again.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
@@ -149,9 +150,9 @@ export TOP_ECO_HOLD_MARGIN = 10
 export TOP_ECO_DELAY_CELL = BUFx2_ASAP7_75t_R
 export TOP_ECO_DELAY_STEP = 20
 export TOP_ECO_DELAY_ROUNDS = 3
-# Passes of the ECO's detailed route and of the one after antenna repair,
-# short of the router's pass 5 for the reason above.
-export TOP_ECO_ROUTE_PASSES = 5
+# Last pass of the ECO's detailed route and of the one after antenna
+# repair, short of the router's pass 5 for the reason above.
+export TOP_ECO_ROUTE_PASSES = 4
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_final.tcl
