@@ -71,5 +71,5 @@ tree globally again with layer adjustments of 0.45 on M2 and M3 (commit
 of its record); it failed with 16 overflows. Top K and top L keep M2 and M4
 near 0.25 and take 0.4 off M3; both route without overflow, and run L's
 values became the flow's. Run L's detailed-route row gives the violations
-after pass 4 (none of them Rect Only); its pass 5 ran on one thread for more
-than 90 minutes at 60%, and the route ended with the session.
+after pass 4 (none of them Rect Only); its pass 5 ran mostly on one thread for 2 h 48 min
+and left 40, and its pass 6 ended with the session.

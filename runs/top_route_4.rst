@@ -28,7 +28,7 @@ pass   run I        run I     run L        run L     what run L left
 2      3,099        51 min    1,983        33 min    4 Rect Only on M5
 3      516          34 min    278          24 min    no Rect Only on any layer
 4      170          25 min    98           17 min    34 spacing, 31 eolKeepOut, 8 shorts, 6 cut spacing
-5      131          19 min    see below
+5      131          19 min    40           168 min   11 eolKeepOut, 10 spacing, 8 Recheck, 2 shorts, 4 cut spacing
 ====== ============ ========= ============ ========= ==================================================
 
 With M4 at its minimum width the trunk's Rect Only steps are gone: run I
@@ -41,12 +41,12 @@ took 2 h 48 min against 3 h 29 min.
 
 Pass 5, the router's first "guides tiles" pass, reached 60% with 87
 violations after 24 minutes (10:05) and then ran on one thread, the other
-13 idle.
-It was still at 60% of pass 5 at 11:38, 97 minutes into the pass, and
-ends with the session, so again no routed top was written (the router
-writes its database only after its last pass). Passes 0 to 4 are what
-run L shows: with the trunk's M4 at minimum width and the new layer
-adjustments, the top routes to 98 violations in under three hours.
+13 idle, until 12:15: it ended with 40 violations after 2 h 48 min. The
+router then began a pass 6 (given ``-droute_end_iter 6``, it runs passes 0
+to 6), which the session's end stopped, so again no routed top was written
+(the router writes its database only after its last pass). Passes 0 to 4
+are what run L shows: with the trunk's M4 at minimum width and the new
+layer adjustments, the top routes to 98 violations in under three hours.
 
 Sign-off checks on run L's synthesized netlist
 ----------------------------------------------
@@ -63,12 +63,12 @@ bench 17 and coverage 19.
 Changes for the next run
 ------------------------
 
-- ``DETAILED_ROUTE_END_ITERATION`` = 5: the route stops after pass 4,
+- ``DETAILED_ROUTE_END_ITERATION`` = 4: the route stops after pass 4,
   which run L reached in 2 h 48 min with 98 violations; at a fixed thread
   count the router repeats its passes, so the same run with 14 threads
   should end there. What remains goes to the ECO stage, which routes the
   named nets again.
-- ``TOP_ECO_ROUTE_PASSES`` = 5 for the same reason, for the ECO's detailed
+- ``TOP_ECO_ROUTE_PASSES`` = 4 for the same reason, for the ECO's detailed
   route and for the one after its antenna repair.
 - With the route at about three hours, the next session's order is: route,
   then GDS straight from the route and the whole ``signoff run`` of the

@@ -24,8 +24,8 @@ stopped: 18 Rect Only steps where wide trunk wires narrow on M4 next to
 buffer pins did not move (`runs/top_route_3.rst`). With the trunk's M4 at
 minimum width and more capacity taken off M3 in global routing, run L
 routed to 98 violations after pass 4, none of them Rect Only, in 2 h 48 min
-against run I's 3 h 29 min for the same passes; its pass 5 then ran on one
-thread for more than 90 minutes and the route ended with the session
+against run I's 3 h 29 min for the same passes; its pass 5 then ran mostly on one
+thread for 2 h 48 min (40 violations), and pass 6 ended with the session
 (`runs/top_route_4.rst`). The route now stops after pass 4 and leaves the
 rest to the ECO stage. The top's GDS, its whole `signoff run`, the ECO
 stage on its routed database, flat timing and the shift simulation of the
@@ -76,8 +76,8 @@ reach the fill goal (doc/design_review.rst, S3), so the block is about
   at 131 after its pass 5, on Rect Only steps at wide clock wires that did
   not move. Run L (run I's tree, the trunk's M4 at minimum width, new layer
   adjustments) had none of those and reached 98 violations after pass 4,
-  but its pass 5 ran on one thread for more than 90 minutes and ended with
-  the session, so no routed top exists yet. The route now stops after pass
+  but its pass 5 ran mostly on one thread for 2 h 48 min (40 left), and its
+  pass 6 ended with the session, so no routed top exists yet. The route now stops after pass
   4 (about three hours at 14 threads), and the ECO stage routes again every
   net that its last report names.
 - Timing after the top's detailed route. The scripted ECO stage
