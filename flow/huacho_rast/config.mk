@@ -111,6 +111,8 @@ export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_SCRIPTS)/top_cts.tcl
 export TOP_REPAIR_SDC = $(PROJECT_ROOT)/constraints/huacho_rast_flow.sdc
+# Buffers that the repair after the tree may add, in percent of the instances.
+export TOP_REPAIR_MAX_BUFFER_PERCENT = 35
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -252,7 +252,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # REPAIR
-repair_timing_helper
+# Hold repair at the 15 ps margin needs a buffer on nearly every scan hop of
+# the top. The resizer stops at 20% of the instances by default (RSZ-0060:
+# run M stopped there with 10,460 hold buffers and -17.7 ps left).
+repair_timing_helper -max_buffer_percent $::env(TOP_REPAIR_MAX_BUFFER_PERCENT)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
