@@ -45,6 +45,12 @@ top J       top     global route     --        --        --       16 (GR)    -- 
 top K       top     global route     --        --        --       0 (GR)     --     55,142  363.3 x 943.9    top_route_3.rst
 top L       top     global route     --        --        --       0 (GR)     --     55,142  363.3 x 943.9    top_route_3.rst
 top L       top     detailed route   --        --        --       --         98     55,142  363.3 x 943.9    top_route_4.rst
+walker v19  walker  rebuild 2, final +9.1      0         +6.7     0 (GR)     0      61,786  107.4 x 112.3 um top_route_5.rst
+top M       top     detailed place   -1.2      --        --       --         --     40,126  363.3 x 943.9    top_route_5.rst
+top M       top     clock tree       -0.3      --        -18.3    --         --     55,887  363.3 x 943.9    top_route_5.rst
+top M       top     global route     --        --        --       0 (GR)     --     55,887  363.3 x 943.9    top_route_5.rst
+top M       top     detailed route   --        --        --       --         19,360 55,887  363.3 x 943.9    top_route_5.rst
+top M       top     final            -179.0    -38.98    -95.3    --         19,360 55,887  363.3 x 943.9    top_route_5.rst
 =========== ======= ================ ========= ========= ======== ========== ====== ======= ================ ===============
 
 GP is the global placer's final overflow, GR the global router's. The
@@ -72,4 +78,8 @@ of its record); it failed with 16 overflows. Top K and top L keep M2 and M4
 near 0.25 and take 0.4 off M3; both route without overflow, and run L's
 values became the flow's. Run L's detailed-route row gives the violations
 after pass 4 (none of them Rect Only); its pass 5 ran mostly on one thread for 2 h 48 min
-and left 40, and its pass 6 ended with the session.
+and left 40, and its pass 6 ended with the session. The second walker rebuild and top M
+were made on another new machine (``runs/top_route_5.rst``): top M is run
+L's flow with the tree's hold repair allowed more buffers, routed with the
+router's pass 0 only, and its final row gives sign-off's figures on that
+route (setup at SS, hold at FF).
