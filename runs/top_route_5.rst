@@ -197,3 +197,28 @@ Until the script reports register-to-register paths apart from port paths,
 its figures cannot be compared with sign-off's slack. That is a weakness of
 the script as it stands. The shift mode at FF had not ended
 when this record was written.
+
+Not done, and next
+------------------
+
+- The top's full route (passes 0 to 4) and the ECO stage. On a new machine
+  the walker, the top's tree and its global route took 2 h 35 min before
+  the route could start, so the route, the GDS and a sign-off run with drc
+  do not fit in one session after a rebuild. The build folder of this
+  session (walker views and GDS, run M's global route
+  ``build/flow/huacho_rast_M/results/asap7/huacho_rast/base/5_1_grt.odb``)
+  is the starting point if it survives.
+- drc on the top: at about two windows a minute with ``-j 8``, its 703
+  windows take close to six hours. It is run once the rest passes.
+- The RTL's ``count`` array in ``rast_dispatch`` as a packed array, and the
+  first walkers' scan inputs joined to ``scan_in[7:0]`` in the RTL, as RTL
+  changes after the freeze citing this run. Both change the netlist, so the
+  top is synthesized and laid out again after them.
+- The VSS drop at the foot's south edge (3.42%), which sign-off puts at the
+  top chain's lockup latch at (134.9, 0.3) um.
+- The flat timing script: register-to-register paths reported apart from
+  port paths, and the cause of its port figures found.
+- The tree's hold repair began at -76.9 ps on ``port[4].u_merge/port_n[80]``
+  (SI) and left it at -17.7 ps in its own count (-18.3 ps in the hook's
+  report after legalization). The database holds 13,290 cells named as hold
+  buffers, against the 10,834 that the repair reported.
