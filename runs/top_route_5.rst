@@ -195,8 +195,12 @@ same SDC, whose port delays count from ``at_mean_arrival clk``. Why has not
 been found.
 Until the script reports register-to-register paths apart from port paths,
 its figures cannot be compared with sign-off's slack. That is a weakness of
-the script as it stands. The shift mode at FF had not ended
-when this record was written.
+the script as it stands. In shift mode flat setup passes (+1,337 ps at SS) and hold reads -537 ps
+at SS and -412 ps at FF, again on paths from ``scan_in``. The top timed on
+the walker's views gives the same worst hold in every mode and corner and
+the same functional setup as the flat top, since these are port paths of
+the top. The check
+ended with 25 failures after 76 minutes.
 
 Not done, and next
 ------------------

@@ -127,9 +127,9 @@ re-timed), since they serve only the top's synthesis.
 
 `make -k signoff` builds both levels from the sources to GDS, runs
 `signoff run` on each, and then the project's own checks with their
-bad-input cases. The walker's stage times from the rebuild are in
-`runs/rebuild.rst`, the top's in `runs/top_place_4.rst` and
-`runs/top_clock.rst`. It has not been run end to end in one go.
+bad-input cases. Stage times of both levels from the last rebuild are in
+`runs/top_route_5.rst`. It has not been run end to end in one go, since
+the top's detailed route and its drc take about three and six hours.
 
 | target | what it does |
 |---|---|
