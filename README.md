@@ -120,8 +120,8 @@ It checks the lock, runs both benches with coverage and mutants, runs the
 reference model's checks, takes the walker through global placement with
 its flow gate and floorplan check, synthesizes the top, and runs
 `signoff run --early` on each level.
-A clean-clone dry run of commit d64f919 with an empty HOME took 27 min
-27 s on a machine that was also routing the top on 14 threads. CI's walker views are not
+A clean-clone dry run of commit e9a5fdd with an empty HOME took 22 min
+8 s on a machine that was also running the top's drc on four workers. CI's walker views are not
 re-timed (three view sessions in 1.5 minutes, against about 5 minutes each
 re-timed), since they serve only the top's synthesis.
 
