@@ -156,9 +156,9 @@ lvs          fail     753 shorts, VDD to VSS among them
 The routing check ended after 64 minutes and failed 41 of its 44 items,
 with 11,829 markers from the router's checker (the router had counted
 19,360, Recheck among them). The drc check cuts the die into 703 windows of
-10 um. Its four workers had finished 55 of them after 27 minutes, nearly
-six hours for all at that rate, and it had not ended when the session's
-time ran out, so this whole run has no verdict, and drc has no result on
+10 um. Its four workers had finished 55 of them after 27 minutes and 158
+after 55 minutes (faster once the other checks had ended), four hours or
+more for all, and it had not ended when the session's time ran out, so this whole run has no verdict, and drc has no result on
 the top. ``signoff run --only grid,levels,goals`` beside it passed grid (7
 of 7) and levels (the walker's run of this session), and its goals item
 could not be judged without the bench, which the whole run had passed.
@@ -212,8 +212,8 @@ Not done, and next
   session (walker views and GDS, run M's global route
   ``build/flow/huacho_rast_M/results/asap7/huacho_rast/base/5_1_grt.odb``)
   is the starting point if it survives.
-- drc on the top: at about two windows a minute with ``-j 8``, its 703
-  windows take close to six hours. It is run once the rest passes.
+- drc on the top: at two to three windows a minute with ``-j 8``, its 703
+  windows take four hours or more. It is run once the rest passes.
 - The RTL's ``count`` array in ``rast_dispatch`` as a packed array, and the
   first walkers' scan inputs joined to ``scan_in[7:0]`` in the RTL, as RTL
   changes after the freeze citing this run. Both change the netlist, so the

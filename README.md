@@ -77,7 +77,7 @@ reach the fill goal (doc/design_review.rst, S3), so the block is about
   in one session with the sign-off run after them, so the walker's views
   and GDS must be kept from one session to the next.
 - The whole `signoff run` of the top to a verdict. Run M's run had no
-  verdict, since its drc check (703 windows at about two a minute) had
+  verdict, since its drc check (703 windows at two to three a minute) had
   not ended in the session. Every other check ended, and
   its misses stand in `signoff/pending`.
 - The RTL's `count` array in `rast_dispatch`, which synthesis turns into a
@@ -129,7 +129,8 @@ re-timed), since they serve only the top's synthesis.
 `signoff run` on each, and then the project's own checks with their
 bad-input cases. Stage times of both levels from the last rebuild are in
 `runs/top_route_5.rst`. It has not been run end to end in one go, since
-the top's detailed route and its drc take about three and six hours.
+the top's detailed route and its drc take about three and four or more
+hours.
 
 | target | what it does |
 |---|---|
