@@ -161,7 +161,7 @@ module huacho_rast
       assign bcast_valid = (id < ROWS) ? west_valid : east_valid;
       assign bcast_dest = (id < ROWS) ? west_dest : east_dest;
       assign bcast_data = launch_data;
-      assign scan_chain = 4'b0;
+      assign scan_chain = (id < ROWS) ? scan_in[3:0] : scan_in[7:4];
     end else begin : chain_link
       assign bcast_valid = chain_valid[id-1];
       assign bcast_dest = chain_dest[id-1];
@@ -256,7 +256,8 @@ module huacho_rast
   end
 
   // SCAN
-  // Chains are stitched in the layout. The RTL ports stay tied.
+  // The column chains enter on scan_in[7:0]. Flops, lockup latches and the
+  // outputs are added in the layout, so scan_out stays tied here.
   assign scan_out = '0;
 
 endmodule

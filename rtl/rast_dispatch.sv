@@ -40,8 +40,8 @@ module rast_dispatch
   logic [WALKERS-1:0] bin_mark;
   logic [WALKERS-1:0] mark;
   logic [WALKERS-1:0] mark_next;
-  logic [1:0]         count [WALKERS];
-  logic [1:0]         count_next [WALKERS];
+  logic [WALKERS-1:0][1:0] count;       // packed, so synthesis keeps one register per walker
+  logic [WALKERS-1:0][1:0] count_next;
   logic [WALKERS-1:0] has_credit;
   logic [WALKERS-1:0] has_credit_next;
   logic [WALKERS-1:0] home;
