@@ -466,7 +466,10 @@ floorplan and stitch the chains by location after global placement, with a
 lockup latch at each chain's end. ASAP7's scan flip-flops have only an
 inverted output, so a chain with an odd number of flip-flops gets one
 inverter at its end and every chain passes its data unchanged. The scan
-ports stand in the RTL with their outputs tied low.
+ports stand in the RTL with their outputs tied low. The first walker of
+each column takes its four chain inputs from ``scan_in[3:0]`` (west) or
+``scan_in[7:4]`` (east) in the RTL too, so that the RTL and the layout
+agree on every walker pin.
 
 RTL freeze
 ----------
@@ -475,5 +478,17 @@ The RTL is frozen at commit 042cd5c, the walker RTL that was taken to GDS.
 Every later RTL change cites the report, review finding or failing test
 that needs it. The mutant analysis found terms in ``walker_step`` that no
 input can select (two of the five upper sign candidates, and a stack flag
-that always equals ``down_valid``). They are the first such change, once
-the walker is taken to GDS again.
+that always equals ``down_valid``). Removing them is an RTL change that
+waits until the walker is taken to GDS again.
+
+Changes after the freeze:
+
+============ ===================================================== ==========================================
+commit       change                                                cited
+============ ===================================================== ==========================================
+e2c06b1      ``count`` in ``rast_dispatch`` as a packed array      run M's whole sign-off run, ``rtl``
+             (synthesis had made the unpacked array a widened      check: 950 registers paired wrongly
+             memory with renamed flops)
+e2c06b1      first walker of each column on ``scan_in[7:0]``       run M's whole sign-off run, ``equiv`` and
+                                                                   ``rtl`` checks: 8 walker scan inputs
+============ ===================================================== ==========================================
