@@ -91,10 +91,14 @@ set die_height [top_snap_up \
 odb::dbIntProperty_create $block top_foot_height $foot_height
 odb::dbIntProperty_create $block top_spine_width $spine_width
 
-# The core keeps one row clear at the south and north edges, so that the
-# outer rails stay inside the die.
+# The core keeps one row clear at the north edge, so that the outer rail
+# stays inside the die, and three at the south edge. With one, the south
+# pins' M5 shapes stop 21 nm short of the first VSS rail and pdngen leaves out
+# its vias to most M5 straps (run M: 26 of 68, and a 3.4% VSS drop there).
+# Three rather than two keeps the rows' orientation where they meet the
+# walkers.
 set die_um [list 0 0 [ord::dbu_to_microns $die_width] [ord::dbu_to_microns $die_height]]
-set core_um [list 0 [ord::dbu_to_microns $row_height] \
+set core_um [list 0 [ord::dbu_to_microns [expr { 3 * $row_height }]] \
   [ord::dbu_to_microns $die_width] [ord::dbu_to_microns [expr { $die_height - $row_height }]]]
 set ::env(DIE_AREA) $die_um
 set ::env(CORE_AREA) $core_um
