@@ -87,7 +87,8 @@ def main():
     summary = []
     for scope in options.scopes.split(","):
         chosen = {key: value for key, value in figures.items() if key[0] == scope}
-        for name, pick in (("setup", min), ("hold", min), ("insertion", max), ("skew", max)):
+        for name, pick in (("setup", min), ("hold", min), ("register_setup", min), ("register_hold", min),
+                           ("insertion", max), ("skew", max)):
             values = [(found[name], key) for key, found in chosen.items() if found.get(name) is not None]
             if values:
                 value, key = pick(values)

@@ -76,6 +76,9 @@ if {$scope eq "walker"} {
   }
 }
 
+# The SDC's port delays count from the registers' mean clock arrival, which sdc.tcl measures only on a propagated
+# tree. Without this the ports are timed against the ideal edge, half a nanosecond ahead of the registers.
+set ::clock_tree_built 1
 read_sdc [dict get $files sdc]
 set_propagated_clock [all_clocks]
 
@@ -95,6 +98,10 @@ proc worst {name delay args} {
 
 set setup [worst setup max]
 set hold [worst hold min]
+set registers_from [all_registers -clock_pins]
+set registers_to [all_registers -data_pins]
+worst register_setup max -from $registers_from -to $registers_to
+worst register_hold min -from $registers_from -to $registers_to
 report_checks -path_delay max -digits 1 -fields {slew cap fanout} > $out/${scope}_${mode}_${corner}_setup.rpt
 report_checks -path_delay min -digits 1 -fields {slew cap fanout} > $out/${scope}_${mode}_${corner}_hold.rpt
 foreach {name slack} [list setup $setup hold $hold] {
