@@ -47,6 +47,71 @@ proc leg_order {flops direction band} {
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
 }
 
+# A hop between flops on different branches of the clock tree needs hold buffers, and one within a branch seldom
+# does (run M: 10,356 buffers on 7,062 hops between branches, 1,038 on 4,270 hops within one). A leg therefore
+# takes one branch at a time, the branches in order of their mean position along the leg.
+proc branch_order {flops direction band} {
+  set branches [dict create]
+  foreach flop $flops {
+    dict lappend branches [lindex $flop 3] $flop
+  }
+  set keyed {}
+  dict for {branch members} $branches {
+    set sum 0.0
+    foreach flop $members {
+      lassign $flop x y
+      switch $direction {
+        north { set along $y }
+        south { set along [expr {-$y}] }
+        east  { set along $x }
+        west  { set along [expr {-$x}] }
+      }
+      set sum [expr {$sum + $along}]
+    }
+    lappend keyed [list [expr {$sum / [llength $members]}] $branch]
+  }
+  set order {}
+  foreach entry [lsort -real -index 0 $keyed] {
+    lappend order {*}[leg_order [dict get $branches [lindex $entry 1]] $direction $band]
+  }
+  return $order
+}
+
+# CLOCK BRANCHES
+# The same split as the trunk's taps (top_clock_trunk.tcl): a clock gate's own net, a walker row of the spine, or a
+# band of the foot. Hooks are sourced inside a procedure, so what clock_branch reads is global.
+set ::branch_gates $::env(TOP_CLOCK_GATE_CELLS)
+set ::branch_rows [dict get $geometry rows]
+set ::branch_walker_height [dict get $geometry walker_height]
+set ::branch_foot_height $foot_height
+set ::branch_spine_middle $spine_middle
+set ::branch_arm_x1 [lindex [dict get $geometry east_column] 2]
+set ::branch_scopes [dict create]
+foreach walker [top_walkers] {
+  set name [$walker getName]
+  dict set ::branch_scopes [string range $name 0 [string last "." $name]] [expr {[top_walker_id $walker] % $::branch_rows}]
+}
+
+proc clock_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match $::branch_gates [[[$iterm getInst] getMaster] getName]]} {
+      return "gate [[$iterm getInst] getName]"
+    }
+  }
+  set name [$inst getName]
+  dict for {scope row} $::branch_scopes {
+    if {[string first $scope $name] == 0} { return "row $row" }
+  }
+  lassign [$inst getLocation] x y
+  if {$y >= $::branch_foot_height} {
+    return "row [expr {min($::branch_rows - 1, ($y - $::branch_foot_height) / $::branch_walker_height)}]"
+  }
+  if {$x < $::branch_spine_middle} { return "foot west" }
+  if {$x < $::branch_arm_x1} { return "foot east" }
+  return "foot notch"
+}
+
 # SCAN FLOPS BY PLACE
 set spine_west {}
 set spine_east {}
@@ -59,12 +124,13 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set flop [list $x $y $inst [clock_branch $inst]]
   if {$y < $foot_height} {
-    lappend foot [list $x $y $inst]
+    lappend foot $flop
   } elseif {$x < $spine_middle} {
-    lappend spine_west [list $x $y $inst]
+    lappend spine_west $flop
   } else {
-    lappend spine_east [list $x $y $inst]
+    lappend spine_east $flop
   }
 }
 
@@ -94,11 +160,11 @@ lassign [split_flops $spine_east 0] spine_east_up spine_east_down
 
 set chains [dict create]
 dict set chains 8 [concat \
-  [leg_order $foot_west_lower west $band] [leg_order $foot_west_upper east $band] \
-  [leg_order $spine_west_up north $band] [leg_order $spine_west_down south $band]]
+  [branch_order $foot_west_lower west $band] [branch_order $foot_west_upper east $band] \
+  [branch_order $spine_west_up north $band] [branch_order $spine_west_down south $band]]
 dict set chains 9 [concat \
-  [leg_order $spine_east_up north $band] [leg_order $spine_east_down south $band] \
-  [leg_order $foot_east_upper east $band] [leg_order $foot_east_lower west $band]]
+  [branch_order $spine_east_up north $band] [branch_order $spine_east_down south $band] \
+  [branch_order $foot_east_upper east $band] [branch_order $foot_east_lower west $band]]
 
 # STITCH
 set latch_master [$db findMaster DLLx1_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
