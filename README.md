@@ -8,32 +8,29 @@ each quad with a 32-bit sample mask on eight 144-bit ports, one per shader
 core. The top level (`huacho_rast`) holds the intake, setup, dispatch, the
 broadcast launch, the spine return and the port registers. It has no SRAMs.
 
-| routed walker | top, run M (one routing pass, router markers in white) |
-|---|---|
-| ![Routed walker](doc/rast_walker_route.png) | ![Top level after one routing pass](doc/huacho_rast_route.png) |
+| routed walker | top, run M (one routing pass, router markers in white) | top, run N placed (walkers blue, notch orange) |
+|---|---|---|
+| ![Routed walker](doc/rast_walker_route.png) | ![Top level after one routing pass](doc/huacho_rast_route.png) | ![Top level of run N after placement](doc/huacho_rast_n_place.png) |
 
 **Status.** Not signed off. The walker is routed to GDS, and its whole
-`signoff run` ends SIGNOFF PASS (27 checks) again after a second rebuild
-from the committed files on a new machine. The top has been taken to GDS
-once, in run M, and through its first whole `signoff run`, both with the
-flow of commit 0f8a7cd on the RTL of 042cd5c. Run M is dirty on purpose:
-with both levels to rebuild in one session, its detailed route stopped
-after the router's first pass (19,360 violations), so that the GDS and the
-whole sign-off run could be made once and every miss listed
-(`runs/top_route_5.rst`). Its tree put the walker pins within 1.9 ps and
-the top's registers at 542 to 568 ps on placement parasitics, with setup
-at -0.34 ps and hold at -18.3 ps after repair. On the routed top, sign-off
-reads -179 ps of setup and -95 ps of hold, and flat timing puts the
-latest register at 705 ps of insertion. With the route unfinished (4,984
-nets without full parasitics) these figures do not yet say how the
-finished top will time. Run L had shown that the same
-tree routes to 98 violations after pass 4 in 2 h 48 min
-(`runs/top_route_4.rst`), and the full route with the ECO stage remains
-the next step. Every miss of the whole run stands in `signoff/pending`.
-The RTL is frozen at commit 042cd5c. Figures come from the runs named in
-`runs/runs.rst`, made on the RTL of 042cd5c and the flow of the commit
-named in each row. The README's figures are those of the commit that
-records run M and of the records named beside them.
+`signoff run` ends SIGNOFF PASS (27 checks). The top has been taken to GDS
+once, in run M (the flow of commit 0f8a7cd, the RTL of 042cd5c), with a
+detailed route that stopped after the router's first pass (19,360
+violations), and its whole `signoff run` has now ended with a verdict:
+VERDICT_PLACEHOLDER
+On that layout sign-off reads -179 ps of setup at SS and -95 ps of hold
+at FF, and flat timing agrees with it. The RTL is frozen at 042cd5c. The
+changes that run M's sign-off run called for came after it, each citing
+that run (`doc/spec.rst`, RTL freeze): the credit count as a packed array
+and the column-start scan inputs in the RTL (e2c06b1), the core three rows
+above the south edge for the VSS rail's vias (4eeff83), and scan chains
+stitched one clock branch at a time (2c3be41), which cut the tree's hold
+buffers from 10,834 to 6,272. Run N takes them to global route without
+overflow (`runs/top_route_6.rst`); its full route, ECO, GDS and sign-off
+run are the next step. Every miss stands in `signoff/pending`. Figures
+come from the runs named in `runs/runs.rst` and the records beside them,
+made with the flow of the commit named in each row; the README's figures
+are those of the commit that records run N.
 
 ## Targets and results
 
@@ -48,18 +45,18 @@ records run M and of the records named beside them.
 | SLVT share | at most 32% of cells | walker 21.0% routed; top 18.5% on run M's final database | `make -f flow/checks.mk check-vt` on run M | met |
 | top placed setup at SS | within 5% of the period | -1.2 ps (run M); -4.3 ps (run H); -2.1 ps (run G) | `runs/top_route_5.rst`, `runs/top_clock.rst`, `runs/top_place_4.rst` | met |
 | top global route overflow | none | 0 (runs E, F, G placed; runs H, I, L and M after their trees; run J, with 0.45 off M2 and M3, had 16) | `runs/top_route_5.rst`, `runs/top_route_3.rst` | met |
-| top cells | planned 32,000 | run M: 40,126 placed with scan, 55,887 after the tree, 13,290 of them named as hold buffers (taps and end caps left out); run I: 55,142 | top M, `runs/top_route_5.rst` | over |
-| clock insertion to any flop | 595 ps | run M tree: walker pins 375.0 to 376.9 ps, top registers 542 to 568 ps (placement parasitics, SS); after one routing pass, flat timing reads 705 ps at SS at `u_setup/word[340]` | top M, `runs/top_route_5.rst` | missed on run M's unfinished route |
-| block-wide skew | 100 ps | flat timing of run M after one routing pass: 138.4 ps at SS, 121.5 ps at FF | `make -f flow/checks.mk check-flat`, `runs/top_route_5.rst` | missed on run M's unfinished route |
-| top hold after the tree | signoff `slack` | -18.3 ps after the tree's repair in run M, -4.4 ps in run I; -95.3 ps at FF by sign-off after run M's one routing pass | top M, `runs/top_route_5.rst` | open |
+| top cells | planned 32,000 | run N: 40,060 placed with scan, 50,468 after the tree (6,272 hold buffers inserted); run M: 40,126 and 55,887 (10,834) | top N, `runs/top_route_6.rst` | over |
+| clock insertion to any flop | 595 ps | run N tree: walker pins 372.9 to 375.9 ps, top registers 539.2 to 575.6 ps (placement parasitics, SS); flat timing of run M after one routing pass reads 705 ps at SS at `u_setup/word[340]` | top N, top M, `runs/top_route_6.rst` | missed on run M's unfinished route |
+| block-wide skew | 100 ps | flat timing of run M after one routing pass: 138.4 ps at SS, 121.5 ps at FF | `make -f flow/checks.mk check-flat`, `runs/top_route_6.rst` | missed on run M's unfinished route |
+| top hold after the tree | signoff `slack` | run N: +13.3 ps after the tree's repair (run M -18.3 ps); -95.3 ps at FF by sign-off after run M's one routing pass | top N, top M, `runs/top_route_6.rst` | open |
 | walker Liberty views against extraction | within 10 ps | 8.0 ps at SS, 4.2 at TT, 2.3 at FF on 3,176 port paths each, early and late (views with early twin arcs) | `make -f flow/flow.mk walker-views-check` on the rebuilt walker | met |
 | mutants, default draw | 85% of 30, 70% of 20 | walker 100% and 100%; top 90% and 90% | CI at 74a6712 | met |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI at 74a6712 | met |
 | scan chains shift intact | own check | rebuilt routed walker: 4 chains of 1,168 and 1,169 flops; top, run M's final netlists: 10 chains of 5,711 to 9,352 flops, 28,058 cycles, no failure | `make -f flow/checks.mk check-scan-walker check-scan-top`, `runs/top_route_5.rst` | met on the netlist of an unfinished route |
 | channels | at most 10 um | 2.16 um widest, columns abutted (run M) | `check-channels` on run M | met |
 | control outputs known after reset | own check (Icarus, four-state) | every control output known at both levels | `runs/checks.rst` | met |
-| whole `signoff run`, top | signoff | run M after one routing pass: 16 checks passed; structure (fixed since), parasitics, electrical, equiv, slack, rtl, ir, lvs and routing (11,829 markers) failed; drc had not ended at the session's end, so the run has no verdict; grid and levels passed in a separate run | `runs/top_route_5.rst` | open |
-| flat timing across the hierarchy | own check | run on run M after one routing pass; its worst paths are port paths that it does not time as sign-off does, so it is not yet a comparison | `make -f flow/checks.mk check-flat`, `runs/top_route_5.rst` | open |
+| whole `signoff run`, top | signoff | run M after one routing pass: TABLE_VERDICT_PLACEHOLDER | `signoff run signoff/huacho_rast.toml -j 8`, `runs/top_route_6.rst` | open |
+| flat timing across the hierarchy | own check | run M: flat and views agree on the top's endpoints (setup -179.0 ps at SS in both, hold -96.1 and -95.3 ps at FF), as sign-off reads them; the walker alone gives sign-off's +9.1 and +6.7 ps; setup into the walkers reads 20.8 ps better on the views than flat | `make -f flow/checks.mk check-flat`, `runs/top_route_6.rst` | compared; 19 failures on run M |
 
 Every miss of either level's sign-off runs stands in `signoff/pending` with
 its figure. The walker is over its planned cell count because the 47-bit
@@ -70,36 +67,29 @@ reach the fill goal (doc/design_review.rst, S3), so the block is about
 
 ## What is open
 
-- The top's full detailed route. Run M routed only the router's pass 0
-  (19,360 violations). Run L showed that the same flow reaches 98
-  violations after pass 4 in 2 h 48 min on 14 threads, and the committed
-  settings stop there. A rebuild of both levels and that route do not fit
-  in one session with the sign-off run after them, so the walker's views
-  and GDS must be kept from one session to the next.
-- The whole `signoff run` of the top to a verdict. Run M's run had no
-  verdict, since its drc check (703 windows at two to three a minute) had
-  not ended in the session. Every other check ended, and
-  its misses stand in `signoff/pending`.
-- The RTL's `count` array in `rast_dispatch`, which synthesis turns into a
-  widened memory with renamed flops, so that sign-off's `rtl` check pairs
-  949 registers wrongly. A packed array avoids it. It is an RTL change
-  after the freeze and will cite run M's sign-off run.
-- The scan inputs of the first walker of each column, tied to zero in the
-  RTL and joined to `scan_in[7:0]` in the layout, which `equiv` and `rtl`
-  report as 8 differing macro inputs.
-- The VSS drop of 3.42% (limit 2%) at the foot's south edge.
-- Timing after the top's detailed route. The scripted ECO stage
-  (`make -f flow/top.mk top-eco`: extraction at both corners, hold and
-  setup repair, delay cells for what repair leaves, re-routing of the
-  touched nets only, then antenna repair) has not run on a routed top. It
-  also gates `scan_out[9:8]` with `scan_en` as the column ends already are.
-- Flat timing. The script ran on run M, but its worst paths are port paths
-  that it does not time as sign-off does (the routed walker alone reads
-  -152.5 ps there against sign-off's +9.1 ps), so it does not yet compare
-  the levels.
-- The top's cell count (55,887 after run M's tree against 32,000 planned),
-  13,290 of them hold buffers, mostly on scan hops (nearly every top scan
-  flop's SI needs one at a 15 ps hold margin).
+- The top's full detailed route, on run N. Its global route is in the
+  build folder of this session (`build/flow/huacho_rast_N`). Run L showed
+  that passes 0 to 4 reach 98 violations in 2 h 48 min on 14 threads, and
+  the committed settings stop there. The scripted ECO stage (`make -f
+  flow/top.mk top-eco`: extraction at both corners, hold and setup repair,
+  delay cells for what repair leaves, re-routing of the touched nets, then
+  antenna repair) has not run on a routed top.
+- A whole `signoff run` of a fully routed top. On run M the drc check
+  alone took DRC_TIME_PLACEHOLDER with eight workers.
+- Timing of the routed top. Run M reads -179 ps of setup at SS (inside the
+  setup unit) and -95 ps of hold at FF (a scan hop into the setup unit's
+  gated registers) after one routing pass, and run N's tree figures are on
+  placement parasitics. Flat timing puts the latest register of run M at
+  705 ps (limit 595) and the skew at 138 ps (limit 100).
+- Sign-off's `rtl` and `equiv` findings and the VSS drop, each fixed in the
+  RTL or the flow since run M but not yet on a signed layout.
+- The walker's Liberty views hold its internal clock and data delays as
+  fixed arcs, without the 5% derates that flat timing puts on them, so
+  setup into the walkers reads up to 21 ps better on the views than flat. In shift mode the flat script leaves registers behind clock gates
+  untimed, as OpenSTA passes no edge through a gate held open.
+- The top's cell count (50,468 after run N's tree against 32,000
+  planned), of which 7,871 are hold buffers, most on scan hops within a
+  clock branch at the 15 ps hold margin.
 - The walker's utilization (62.11% against 58%).
 - The top's mutants on a second draw (`--seed 2`): 26 of 30 (bar 26) and
   18 of 20. Its six survivors were read and simulated side by side with
@@ -107,8 +97,8 @@ reach the fill goal (doc/design_review.rst, S3), so the block is about
   The arguments are not formal proofs.
 - Dead terms that the mutant analysis found in `walker_step` (two of the
   five upper sign candidates can never be selected, `saved_down` always
-  equals `down_valid`). Removing them is an RTL change after the freeze and
-  will cite that analysis.
+  equals `down_valid`). Removing them is an RTL change after the freeze
+  that waits for the walker's next rebuild.
 
 ## Building and testing
 
