@@ -54,6 +54,7 @@ top M       top     final            -179.0    -38.98    -95.3    --         19,
 top N       top     detailed place   -4.9      --        --       --         --     40,060  363.3 x 943.9    top_route_6.rst
 top N       top     clock tree       +0.7      --        +13.3    --         --     50,468  363.3 x 943.9    top_route_6.rst
 top N       top     global route     --        --        --       0 (GR)     --     50,468  363.3 x 943.9    top_route_6.rst
+top N       top     detailed route   --        --        --       --         21,104 50,468  363.3 x 943.9    top_route_6.rst
 =========== ======= ================ ========= ========= ======== ========== ====== ======= ================ ===============
 
 GP is the global placer's final overflow, GR the global router's. The
@@ -88,4 +89,5 @@ router's pass 0 only, and its final row gives sign-off's figures on that
 route (setup at SS, hold at FF). Top N (``runs/top_route_6.rst``) is the RTL of e2c06b1
 with the flow of 2c3be41: the packed credit count, the column-start scan
 inputs in the RTL, the core three rows above the south edge, and the scan
-chains stitched one clock branch at a time.
+chains stitched one clock branch at a time. Its detailed-route row, like
+run M's, gives the violations after the router's pass 0 alone.

@@ -18,7 +18,40 @@ its ``[[allow]]`` entries. The routing check ended after 54 minutes with
 the same 41 of 44 items failing. drc's 703 windows ran on eight workers
 once the other checks had ended, at about five windows a minute.
 
-DRC_RESULT_PLACEHOLDER
+The run took 198 minutes, 18:35 to 21:53, and ended::
+
+    SIGNOFF OPEN huacho_rast (not signed off): 20 passed; open: equiv, rtl,
+    routing, ir, drc, lvs, parasitics, slack, electrical
+
+Every failed item is on the pending list, so the verdict is OPEN and not
+FAIL. drc held the GDS to the database (no wire, via, pin or cell
+missing), ran the deck's 258 rules on 703 of the die's 3,515 windows of
+10 um, and failed 20 rules that stock blocks never break, with 2,048
+markers (1,688 of them in the foot, 121 in the spine's lowest 57 um and
+239 higher in the spine), where the route's first pass left its shorts and
+spacing violations:
+
+============= ======= ================================================
+rule          markers where the first markers lie (um)
+============= ======= ================================================
+M4.AUX.3      500     M4 may not bend; (151.64, 20.52) and beside it
+V4.S.1-2-3    498     V4 spacing
+M4.S.1        444     (151.50, 23.50) and beside it
+M4.S.2        374     (155.62, 29.24) and beside it
+M5.S.2        70      (154.52, 23.86), (151.16, 16.30)
+V5.S.1-2-3    50
+M6.AUX.3      21
+V6.S.1-2-3    20
+M5.AUX.3      15
+V3.S.2        9
+M6.S.1        8
+nine more     39      M2, M3, M6, M7 and V3 spacing, width and area
+============= ======= ================================================
+
+A further 302,243 markers lie in 18 rules that stock blocks break too,
+which the check does not judge. The drc windows, run on eight workers
+once the routing check had ended, took about two and three quarter hours
+at four to five windows a minute.
 
 Run M's worst setup path at SS (the same in sign-off and in flat timing)
 runs inside the setup unit, from ``u_setup/first_rows[209]`` to
@@ -129,7 +162,26 @@ trunk's wide-wire rule, which global routing cannot carry on this build,
 and is not read as the top's timing (the reason is in the flow's
 configuration at ``SKIP_INCREMENTAL_REPAIR``).
 
-ROUTE0_PLACEHOLDER
+To judge the routability of run N against run M, the router's pass 0
+alone was run on run N's global route (``DETAILED_ROUTE_END_ITERATION=0``
+on the command line, 6 threads beside the sign-off run, 89 minutes; run
+M's took 55 minutes on 12 threads):
+
+================================= ============= =============
+after pass 0                      run M         run N
+================================= ============= =============
+violations                        19,360        21,104
+shorts                            3,665         4,120
+wire                              1,045,673 um  1,052,780 um
+vias                              559,265       544,809
+================================= ============= =============
+
+The fewer hold buffers did not make the top easier to route: run N's pass
+0 left 9% more violations, most of them on M2 to M4 as in run M. The
+chains' longer hops (19,489 um more) are the likely cause, and
+have not been checked against the router's map. Run N's global route is
+kept (``build/flow/N_5_1_grt_keep.odb`` beside the folder) as the start
+of its full route.
 
 Flat timing on run M
 --------------------
@@ -174,6 +226,10 @@ Not done, and next
   to 4 took 2 h 48 min on 14 threads in run L, and the sign-off run takes
   about two hours after drc has eight workers, so both need a session with
   run N's global route (``build/flow/huacho_rast_N``) kept.
-- The views' missing derates on the walker's clock tree (about 21 ps of
-  optimism on setup into the walkers).
+- The views' missing derates on the walker's internal delays (about 21 ps
+  of optimism on setup into the walkers).
+- The stitch's wire: run N's chains are 35,619 um of hops against 16,130,
+  and its first routing pass is 9% worse than run M's. Ordering each
+  branch's flops by the leaf clusters that the tree builds, rather than in
+  bands across the leg, would shorten them; it has not been tried.
 - Shift-mode flat timing of registers behind clock gates.

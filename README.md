@@ -16,8 +16,10 @@ broadcast launch, the spine return and the port registers. It has no SRAMs.
 `signoff run` ends SIGNOFF PASS (27 checks). The top has been taken to GDS
 once, in run M (the flow of commit 0f8a7cd, the RTL of 042cd5c), with a
 detailed route that stopped after the router's first pass (19,360
-violations), and its whole `signoff run` has now ended with a verdict:
-VERDICT_PLACEHOLDER
+violations), and its whole `signoff run` has now ended with a verdict,
+SIGNOFF OPEN: 20 checks pass, and equiv, rtl, routing, ir, drc, lvs,
+parasitics, slack and electrical are open, each failed item on the
+pending list.
 On that layout sign-off reads -179 ps of setup at SS and -95 ps of hold
 at FF, and flat timing agrees with it. The RTL is frozen at 042cd5c. The
 changes that run M's sign-off run called for came after it, each citing
@@ -26,7 +28,9 @@ and the column-start scan inputs in the RTL (e2c06b1), the core three rows
 above the south edge for the VSS rail's vias (4eeff83), and scan chains
 stitched one clock branch at a time (2c3be41), which cut the tree's hold
 buffers from 10,834 to 6,272. Run N takes them to global route without
-overflow (`runs/top_route_6.rst`); its full route, ECO, GDS and sign-off
+overflow (`runs/top_route_6.rst`), though the router's first pass on it
+left 21,104 violations against run M's 19,360, since the longer scan
+hops cost what the buffers saved. Its full route, ECO, GDS and sign-off
 run are the next step. Every miss stands in `signoff/pending`. Figures
 come from the runs named in `runs/runs.rst` and the records beside them,
 made with the flow of the commit named in each row; the README's figures
@@ -55,7 +59,7 @@ are those of the commit that records run N.
 | scan chains shift intact | own check | rebuilt routed walker: 4 chains of 1,168 and 1,169 flops; top, run M's final netlists: 10 chains of 5,711 to 9,352 flops, 28,058 cycles, no failure | `make -f flow/checks.mk check-scan-walker check-scan-top`, `runs/top_route_5.rst` | met on the netlist of an unfinished route |
 | channels | at most 10 um | 2.16 um widest, columns abutted (run M) | `check-channels` on run M | met |
 | control outputs known after reset | own check (Icarus, four-state) | every control output known at both levels | `runs/checks.rst` | met |
-| whole `signoff run`, top | signoff | run M after one routing pass: TABLE_VERDICT_PLACEHOLDER | `signoff run signoff/huacho_rast.toml -j 8`, `runs/top_route_6.rst` | open |
+| whole `signoff run`, top | signoff | run M after one routing pass: SIGNOFF OPEN, 20 checks passed; equiv and rtl (the RTL since changed), routing (41 of 44 items), ir (VSS 3.42%, the floorplan since changed), drc (20 rules, 2,048 markers), lvs (753 shorts), parasitics, slack and electrical open | `signoff run signoff/huacho_rast.toml -j 8`, `runs/top_route_6.rst` | open |
 | flat timing across the hierarchy | own check | run M: flat and views agree on the top's endpoints (setup -179.0 ps at SS in both, hold -96.1 and -95.3 ps at FF), as sign-off reads them; the walker alone gives sign-off's +9.1 and +6.7 ps; setup into the walkers reads 20.8 ps better on the views than flat | `make -f flow/checks.mk check-flat`, `runs/top_route_6.rst` | compared; 19 failures on run M |
 
 Every miss of either level's sign-off runs stands in `signoff/pending` with
@@ -74,15 +78,16 @@ reach the fill goal (doc/design_review.rst, S3), so the block is about
   flow/top.mk top-eco`: extraction at both corners, hold and setup repair,
   delay cells for what repair leaves, re-routing of the touched nets, then
   antenna repair) has not run on a routed top.
-- A whole `signoff run` of a fully routed top. On run M the drc check
-  alone took DRC_TIME_PLACEHOLDER with eight workers.
+- A whole `signoff run` of a fully routed top. On run M the whole run
+  took 198 minutes, about 2 h 45 min of them in drc's 703 windows on eight
+  workers.
 - Timing of the routed top. Run M reads -179 ps of setup at SS (inside the
   setup unit) and -95 ps of hold at FF (a scan hop into the setup unit's
   gated registers) after one routing pass, and run N's tree figures are on
   placement parasitics. Flat timing puts the latest register of run M at
   705 ps (limit 595) and the skew at 138 ps (limit 100).
-- Sign-off's `rtl` and `equiv` findings and the VSS drop, each fixed in the
-  RTL or the flow since run M but not yet on a signed layout.
+- Sign-off's `rtl` and `equiv` findings and the VSS drop, each addressed in
+  the RTL or the flow since run M but not yet on a signed layout.
 - The walker's Liberty views hold its internal clock and data delays as
   fixed arcs, without the 5% derates that flat timing puts on them, so
   setup into the walkers reads up to 21 ps better on the views than flat. In shift mode the flat script leaves registers behind clock gates
@@ -110,8 +115,10 @@ It checks the lock, runs both benches with coverage and mutants, runs the
 reference model's checks, takes the walker through global placement with
 its flow gate and floorplan check, synthesizes the top, and runs
 `signoff run --early` on each level.
-A clean-clone dry run of commit e9a5fdd with an empty HOME took 22 min
-8 s on a machine that was also running the top's drc on four workers. CI's walker views are not
+A clean-clone dry run of commit 8e567f6 (later commits change records
+only) with an empty HOME passed in 66 min 55 s at a lowered priority,
+beside the top's sign-off run on eight workers and a detailed route on six
+threads; the last dry run on a quieter machine took 22 min 8 s. CI's walker views are not
 re-timed (three view sessions in 1.5 minutes, against about 5 minutes each
 re-timed), since they serve only the top's synthesis.
 
