@@ -12,11 +12,12 @@ Run M, whole sign-off run to a verdict
 
 ``signoff run signoff/huacho_rast.toml -j 8 --record`` from 18:35 on run M
 as it stands (flow of 0f8a7cd, RTL of 042cd5c), with nothing else changed.
-Every check other than drc gave what the last session's run gave (that
-record, ``runs/top_route_5.rst``), with structure now passing 7 of 7 under
-its ``[[allow]]`` entries. The routing check ended after 54 minutes with
-the same 41 of 44 items failing. drc's 703 windows ran on eight workers
-once the other checks had ended, at about five windows a minute.
+Every check other than drc gave the figures of the last session's run
+(``runs/top_route_5.rst``), except that structure now passes 7 of 7 under
+its ``[[allow]]`` entries and rtl counts 950 differing registers against
+949. The routing check ended 54 minutes into the run with the same 41 of
+44 items failing. drc's 703 windows ran on eight workers from about 19:12
+to 21:52, 4.4 windows a minute.
 
 The run took 198 minutes, 18:35 to 21:53, and ended::
 
@@ -49,9 +50,7 @@ nine more     39      M2, M3, M6, M7 and V3 spacing, width and area
 ============= ======= ================================================
 
 A further 302,243 markers lie in 18 rules that stock blocks break too,
-which the check does not judge. The drc windows, run on eight workers
-once the routing check had ended, took about two and three quarter hours
-at four to five windows a minute.
+which the check does not judge.
 
 Run M's worst setup path at SS (the same in sign-off and in flat timing)
 runs inside the setup unit, from ``u_setup/first_rows[209]`` to
@@ -79,8 +78,8 @@ needs it.
   ``scan_in[7:4]`` in the RTL (e2c06b1), where run M's ``equiv`` and
   ``rtl`` checks found the RTL's tie against the layout's port. In run
   N's global-route database those eight pins take ``scan_in[3:0]`` and
-  ``scan_in[7:4]`` through the input buffers that placement adds, as in
-  run M, and the scan swap's log names the same ports.
+  ``scan_in[7:4]`` through the input buffers that placement adds, and the
+  scan swap's log names the same ports.
 - The core starts three rows above the die's south edge, not one
   (4eeff83). Run M's 3.42% VSS drop lay along the core's first rail below
   the arm, from x = 37 to 229 um. The south pins' M5 shapes end 21 nm
