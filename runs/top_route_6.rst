@@ -154,6 +154,10 @@ clock tree and repair             20.5 min   walker pins 372.9 to 375.9 ps, top 
 global route                      22.2 min   no overflow; M3 44.5%, 1,147,766 um
 ================================= ========== ===========================================
 
+``signoff run --early`` on run N's global-route database passed its taps
+(all 50,468 cells on a row with taps), exceptions, constrained and sdc
+checks (5 of 5, in 1 min 48 s).
+
 Global route carries about as much wire as run M's (1,143,692 um), since
 the longer scan hops take back what the fewer hold buffers give. Its
 timing report (-128 ps of setup, -72 ps of hold) is made without the
@@ -177,8 +181,9 @@ vias                              559,265       544,809
 
 The fewer hold buffers did not make the top easier to route: run N's pass
 0 left 9% more violations, most of them on M2 to M4 as in run M. The
-chains' longer hops (19,489 um more) are the likely cause, and
-have not been checked against the router's map. Run N's global route is
+chains' longer hops (19,489 um more) are one candidate cause; it has not
+been checked against the router's map, and a first pass's count also
+moves with the placement. Run N's global route is
 kept (``build/flow/N_5_1_grt_keep.odb`` beside the folder) as the start
 of its full route.
 

@@ -83,6 +83,12 @@ set row_grid [top_lcm $row_height [[$tech findLayer M4] getPitch]]
 set row_grid [top_lcm $row_grid [[$tech findLayer M6] getPitch]]
 set foot_height [top_snap_up [ord::microns_to_dbu [expr { max($foot_route_um, $foot_area_um) }]] $row_grid]
 
+# A floor on the foot's height (um) for trials. The area term above leaves out
+# the scan flops, the tree and the hold buffers that the foot later holds.
+if { [info exists ::env(TOP_FOOT_HEIGHT)] && $::env(TOP_FOOT_HEIGHT) != "" } {
+  set foot_height [expr { max($foot_height, [top_snap_up [ord::microns_to_dbu $::env(TOP_FOOT_HEIGHT)] $row_grid]) }]
+}
+
 # DIE HEIGHT
 set die_height [top_snap_up \
   [expr { $foot_height + $rows * $walker_height + [ord::microns_to_dbu $::env(TOP_NORTH_CHANNEL)] }] \
