@@ -55,6 +55,10 @@ top N       top     detailed place   -4.9      --        --       --         -- 
 top N       top     clock tree       +0.7      --        +13.3    --         --     50,468  363.3 x 943.9    top_route_6.rst
 top N       top     global route     --        --        --       0 (GR)     --     50,468  363.3 x 943.9    top_route_6.rst
 top N       top     detailed route   --        --        --       --         21,104 50,468  363.3 x 943.9    top_route_6.rst
+top O       top     detailed place   -0.6      --        --       --         --     40,664  363.3 x 969.8    top_route_6.rst
+top O       top     clock tree       -11.6     --        +13.5    --         --     51,270  363.3 x 969.8    top_route_6.rst
+top O       top     global route     --        --        --       0 (GR)     --     51,270  363.3 x 969.8    top_route_6.rst
+top O       top     detailed route   --        --        --       --         15,554 51,270  363.3 x 969.8    top_route_6.rst
 =========== ======= ================ ========= ========= ======== ========== ====== ======= ================ ===============
 
 GP is the global placer's final overflow, GR the global router's. The
@@ -90,4 +94,6 @@ route (setup at SS, hold at FF). Top N (``runs/top_route_6.rst``) is the RTL of 
 with the flow of 2c3be41: the packed credit count, the column-start scan
 inputs in the RTL, the core three rows above the south edge, and the scan
 chains stitched one clock branch at a time. Its detailed-route row, like
-run M's, gives the violations after the router's pass 0 alone.
+run M's, gives the violations after the router's pass 0 alone. Top O is
+run N with the foot raised from 43.2 to 69.12 um (``TOP_FOOT_HEIGHT``, flow
+of commit 811c222), also routed with pass 0 alone.

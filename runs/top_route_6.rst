@@ -187,6 +187,48 @@ moves with the placement. Run N's global route is
 kept (``build/flow/N_5_1_grt_keep.odb`` beside the folder) as the start
 of its full route.
 
+Run O, a taller foot
+--------------------
+
+Run N's first routing pass left its violations on M2 to M4, and the
+foot's height comes from its return wires alone (36.4 um, snapped to
+43.2): the floorplan's area term counts only synthesized cells, not the
+scan flops, tree and hold buffers that fill the foot later. Run O is run
+N (same synthesis, flow of the commit that adds ``TOP_FOOT_HEIGHT``) with
+``TOP_FOOT_HEIGHT=64.8`` in the environment, which the row grid snapped to
+a foot of 69.12 um and a die of 363.3 x 969.8 um (2.7% more area). Each
+stage ran on 12 threads on an otherwise idle machine:
+
+================================= ============= ============= =============
+figure                            run M         run N         run O
+================================= ============= ============= =============
+foot height                       43.2 um       43.2 um       69.12 um
+setup after placement (SS)        -1.2 ps       -4.89 ps      -0.58 ps
+cells placed                      40,126        40,060        40,664
+walker clock pins                 375 to 377 ps 373 to 376 ps 402 to 404 ps
+top registers after the tree      542 to 568 ps 539 to 576 ps 572 to 589 ps
+setup, hold after the tree        -0.34, -18.3  +0.71, +13.3  -11.6, +13.5
+hold buffers inserted             10,834        6,272         7,098
+cells after the tree              55,887        50,468        51,270
+global route usage, all layers    --            20.6%         17.2%
+global route wire                 1,143,692 um  1,147,766 um  1,110,958 um
+global router's run time          --            5.8 min       1.9 min
+pass 0 violations                 19,360        21,104        15,554
+pass 0 shorts                     3,665         4,120         2,814
+pass 0 time                       55 min, 12    89 min, 6     32 min, 12
+pass 0 wire                       1,045,673 um  1,052,780 um  1,018,833 um
+================================= ============= ============= =============
+
+The taller foot gave the router's first pass 26% fewer violations than
+run N and 20% fewer than run M, in less time at the same thread count
+as run M, and its global route needed a third of run N's time. The
+longer trunk adds about 28 ps to every clock pin, so the top's registers
+sit 572 to 589 ps from ``clk`` on placement parasitics, closer to the
+595 ps limit. Run O's tree left -11.6 ps of setup. The foot height is not
+yet the flow's: it takes the full route of run O (or of run N) to say
+whether the fewer first-pass violations carry through to pass 4, and the
+insertion limit has to be weighed against it.
+
 Flat timing on run M
 --------------------
 
@@ -226,10 +268,11 @@ the setup unit's gate (-95.3 ps by sign-off).
 Not done, and next
 ------------------
 
-- Run N's full detailed route, ECO, GDS and whole sign-off run. Passes 0
-  to 4 took 2 h 48 min on 14 threads in run L, and the sign-off run takes
-  about two hours after drc has eight workers, so both need a session with
-  run N's global route (``build/flow/huacho_rast_N``) kept.
+- The full detailed route, ECO, GDS and whole sign-off run of run N or
+  run O. Passes 0 to 4 took 2 h 48 min on 14 threads in run L, and run
+  M's whole sign-off run 198 minutes, so route and sign-off need two
+  sessions with the build folder kept (``build/flow/huacho_rast_N`` and
+  ``build/flow/huacho_rast_O`` hold their global routes).
 - The views' missing derates on the walker's internal delays (about 21 ps
   of optimism on setup into the walkers).
 - The stitch's wire: run N's chains are 35,619 um of hops against 16,130,

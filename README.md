@@ -30,8 +30,11 @@ stitched one clock branch at a time (2c3be41), which cut the tree's hold
 buffers from 10,834 to 6,272. Run N takes them to global route without
 overflow (`runs/top_route_6.rst`), though the router's first pass on it
 left 21,104 violations against run M's 19,360, since the longer scan
-hops cost what the buffers saved. Its full route, ECO, GDS and sign-off
-run are the next step. Every miss stands in `signoff/pending`. Figures
+hops cost what the buffers saved. Run O, run N with the foot raised from
+43.2 to 69.12 um, left 15,554 after that pass in 32 minutes, and its
+global router took a third of run N's time, at 28 ps more clock insertion.
+The full route, ECO, GDS and sign-off run of one of them are the next
+step. Every miss stands in `signoff/pending`. Figures
 come from the runs named in `runs/runs.rst` and the records beside them,
 made with the flow of the commit named in each row; the README's figures
 are those of the commit that records run N.
@@ -71,8 +74,9 @@ reach the fill goal (doc/design_review.rst, S3), so the block is about
 
 ## What is open
 
-- The top's full detailed route, on run N. Its global route is in the
-  build folder of this session (`build/flow/huacho_rast_N`). Run L showed
+- The top's full detailed route, on run N or on run O (a foot of 69.12 um,
+  26% fewer violations after the first pass). Their global routes are in
+  the build folder (`build/flow/huacho_rast_N`, `build/flow/huacho_rast_O`). Run L showed
   that passes 0 to 4 reach 98 violations in 2 h 48 min on 14 threads, and
   the committed settings stop there. The scripted ECO stage (`make -f
   flow/top.mk top-eco`: extraction at both corners, hold and setup repair,
