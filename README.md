@@ -37,7 +37,7 @@ The full route, ECO, GDS and sign-off run of one of them are the next
 step. Every miss stands in `signoff/pending`. Figures
 come from the runs named in `runs/runs.rst` and the records beside them,
 made with the flow of the commit named in each row; the README's figures
-are those of the commit that records run N.
+are those of the commits that record runs N and O.
 
 ## Targets and results
 
@@ -120,7 +120,7 @@ reference model's checks, takes the walker through global placement with
 its flow gate and floorplan check, synthesizes the top, and runs
 `signoff run --early` on each level.
 A clean-clone dry run of commit 8e567f6 (later commits change records
-only) with an empty HOME passed in 66 min 55 s at a lowered priority,
+and the top's floorplan script, which CI does not run) with an empty HOME passed in 66 min 55 s at a lowered priority,
 beside the top's sign-off run on eight workers and a detailed route on six
 threads; the last dry run on a quieter machine took 22 min 8 s. CI's walker views are not
 re-timed (three view sessions in 1.5 minutes, against about 5 minutes each
