@@ -102,10 +102,11 @@ export TOP_SCAN_CLUSTER_DIAMETER = 50
 export LAYER_PARASITICS_FILE = $(TOP_SCRIPTS)/top_rc.tcl
 export TOP_CLOCK_PORT = clk
 export TOP_CLOCK_BUFFER = BUFx16f_ASAP7_75t_SL
-# The root and the trunk's center are about 536 um apart on the spine, which
-# this spacing crosses with one repeater. At 200 um it took two, and each
-# buffer there costs more than the longer wire adds.
-export TOP_CLOCK_REPEATER_SPACING = 300
+# On the trunk's extracted wire (top_rc.tcl) a BUFx16f stage every 150 um is
+# fastest: the walker pins came to 385.5 ps at SS on run R's placement,
+# against 408.6 ps at 300 um, 387.0 at 200 and 391.3 at 120. Inverters
+# (INVx8 to INVx13) and BUFx24 were slower at every spacing tried.
+export TOP_CLOCK_REPEATER_SPACING = 150
 # M4 keeps its minimum width: the trunk drops from M5 through M4 to each
 # buffer's pin, and where the router narrowed a 0.12 um M4 wire there it left
 # Rect Only shapes (M4 is a rect-only layer) that no later pass moved, on six
@@ -156,10 +157,12 @@ export DETAILED_ROUTE_END_ITERATION = 4
 # each repair would start a whole detailed route of the top again.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Global routing runs without the trunk's wide-wire rule (see top_grt.tcl), so
-# its parasitics put the trunk at five times its resistance and show false
-# hold misses of up to 137 ps between the foot and the walkers. Timing is
-# repaired after the tree, and what routing leaves goes to an ECO.
-export SKIP_INCREMENTAL_REPAIR = 1
+# its parasitics give the trunk its minimum-width resistance. The extraction
+# does the same (top_rc.tcl), so timing is repaired on them before detailed
+# routing. On run S's global route the worst setup paths were an input port
+# through a BUFx3 driving 29 loads (200 ps), which the repair after the tree
+# had left on placement parasitics.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # ECO
 # Hold and setup repair on the routed database, on extracted parasitics (top_eco.tcl). Endpoints that repair_timing

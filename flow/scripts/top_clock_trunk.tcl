@@ -31,18 +31,26 @@ proc trunk_buffer { input x y name } {
   return $output
 }
 
-# Repeaters in equal steps of at most one spacing on the straight run from
-# one point to another. The run ends in wire, where the next buffers take
-# their input. Returns the nets in order, the last one reaching the far end.
+# Repeaters in equal steps of at most one spacing on the run from one point
+# to another, upright first and then across, so that no repeater lands on a
+# walker. The run ends in wire, where the next buffers take their input.
+# Returns the nets in order, the last one reaching the far end.
 proc trunk_run { input from to name } {
   lassign $from x0 y0
   lassign $to x1 y1
   set length [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
   set steps [expr { max(1, ($length + $::trunk_spacing - 1) / $::trunk_spacing) }]
   set nets [list $input]
+  set rise [expr { abs($y1 - $y0) }]
   for { set step 1 } { $step < $steps } { incr step } {
-    set x [expr { $x0 + ($x1 - $x0) * $step / $steps }]
-    set y [expr { $y0 + ($y1 - $y0) * $step / $steps }]
+    set distance [expr { $length * $step / $steps }]
+    if { $distance <= $rise } {
+      set x $x0
+      set y [expr { $y0 + ($y1 > $y0 ? $distance : -$distance) }]
+    } else {
+      set x [expr { $x0 + ($x1 > $x0 ? $distance - $rise : $rise - $distance) }]
+      set y $y1
+    }
     lappend nets [trunk_buffer [lindex $nets end] $x $y "${name}_$step"]
   }
   return $nets
@@ -155,7 +163,9 @@ proc trunk_taps { net x y name sinks } {
 # middle of each, until a half is one row. Each run starts with a buffer of
 # its own at the node, so that no buffer drives both directions, which would
 # double its load and its delay. Each walker pin has a buffer beside the
-# walker, so that the wire at the default rule into the pin is short.
+# walker, so that the wire at the default rule into the pin is short. Driven
+# from the row's node instead, the pins' 45 fF saw a 200 ps slew on the
+# placement estimate.
 proc trunk_split { net first last y } {
   if { $first == $last } {
     foreach column {0 1} {
@@ -181,16 +191,19 @@ trunk_split $center_net 0 [expr { $rows - 1 }] $center_y
 
 # FOOT TAPS
 # The foot's registers take the clock from a run back down the spine from
-# the center, so that they see trunk wire and trunk buffers as the walkers
-# do and both scale alike between corners. Delay chains at the root would
-# balance the slow corner only. The run starts with a buffer of its own at
-# the center, so that the walkers' path sees one more buffer pin and no more
-# wire. The foot is split into bands (under the west column, under the east
-# column, under the notch), so that each band's tree stays local, and each
-# band's run has its own buffer at the foot's node.
+# the trunk's last repeater below the center, so that they see trunk wire
+# and trunk buffers as the walkers do and both scale alike between corners.
+# Delay chains at the root would balance the slow corner only. The run
+# starts with a buffer of its own beside that repeater, where it loads the
+# walkers' path with one buffer pin and no wire. From the center, the
+# notch's gated registers came 55 ps after the walkers' registers at SS. The
+# foot is split into bands (under the west column, under the east column,
+# under the notch), so that each band's tree stays local, and each band's
+# run has its own buffer at the foot's node.
 set foot_y [expr { $foot_height / 2 }]
-set foot_start [trunk_buffer $center_net $::spine_x $center_y clock_foot_start]
-set foot_net [lindex [trunk_run $foot_start [list $::spine_x $center_y] [list $::spine_x $foot_y] clock_foot] end]
+lassign [[[$center_net getFirstOutput] getInst] getLocation] foot_source_x foot_source_y
+set foot_start [trunk_buffer $center_net $foot_source_x $foot_source_y clock_foot_start]
+set foot_net [lindex [trunk_run $foot_start [list $foot_source_x $foot_source_y] [list $::spine_x $foot_y] clock_foot] end]
 
 set east_x1 [lindex [dict get $geometry east_column] 2]
 set bands [list west $::spine_x east $east_x1 notch [lindex [dict get $geometry die] 2]]
@@ -217,12 +230,12 @@ foreach { band band_x1 } $bands {
 
 # TRUNK WIRES
 # The trunk's nets are routed wide on M4 to M7 (TOP_CLOCK_TRUNK_WIDTHS,
-# widths of the layers' width tables), estimated at 3.2 ohm/um in
-# top_rc.tcl. The nets below the taps stay at the default rule.
+# widths of the layers' width tables) and spaced apart. The nets below the
+# taps stay at the default rule.
 # The nets into the walkers' clock pins stay at the default rule too. The
 # detailed router narrows a wide wire as it nears a pin, and next to the
 # walkers' M6 pins that step left Rect Only violations (M6 is a rect-only
-# layer) that the later passes did not remove. Each such net now runs about
+# layer) that the later passes did not remove. Each such net runs about
 # 2 um from its buffer.
 create_ndr -name clock_trunk -width $::env(TOP_CLOCK_TRUNK_WIDTHS) -spacing $::env(TOP_CLOCK_TRUNK_SPACINGS)
 set trunk_rule [$block findNonDefaultRule clock_trunk]

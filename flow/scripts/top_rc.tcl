@@ -1,11 +1,10 @@
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # CLOCK WIRES
-# Clock nets are routed on M4 to M7, the trunk at five times the minimum
-# width. Clock wires are estimated as that wide wire (3.2 ohm/um, with the
-# capacitance of the wider wire put at 0.22 fF/um) and not at the
-# platform's 51 ohm/um. The estimate gives this value only to nets between
-# clock buffers. A net into register clock pins, a walker's clock pin among
-# them, takes the signal wire's 32 ohm/um. The tree's nets between its own
-# buffers are at the default rule, so their estimate here is optimistic.
-set_wire_rc -clock -resistance 3.2e-3 -capacitance 0.22
+# Nets between clock buffers are estimated at the trunk's figure extracted on
+# run R (21 trunk nets over 20 um, 3,223 um in all): 15.1 ohm/um with the
+# via stacks at both ends, and 0.123 fF/um. The extraction rules give M6 and
+# M7 their minimum-width resistance whatever the width, so the trunk's wide
+# rule lowers the coupling but not the resistance. A net into register clock
+# pins, a walker's clock pin among them, takes the signal wire's figure.
+set_wire_rc -clock -resistance 15.1e-3 -capacitance 0.123
