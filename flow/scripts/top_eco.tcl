@@ -73,10 +73,22 @@ foreach net [$block getNets] {
 }
 
 # PARASITICS
+# Extraction runs in a session of its own, on the database as edited so far. extract_parasitics rewrites every
+# net's wire as one ordered path with junctions, and detailed_route reads such wires back with segments missing
+# (run R: vias left without metal on 2,709 untouched nets, then a crash in the first pass).
+set extract_db $::env(RESULTS_DIR)/5_4_eco_extract.odb
+set extract_script $::env(RESULTS_DIR)/5_4_eco_extract.tcl
+write_db $extract_db
+set stream [open $extract_script w]
+puts $stream "read_db $extract_db"
+puts $stream "define_process_corner -ext_model_index 0 X"
+puts $stream "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+puts $stream "write_spef $::env(RESULTS_DIR)/5_4_eco_routed.spef"
+close $stream
+exec $::env(OPENROAD_EXE) -no_init -exit $extract_script >@ stdout 2>@ stderr
+file delete $extract_db $extract_script
+
 # One extraction serves both corners, read for each (a SPEF read once leaves the fast corner without it).
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_routed.spef
 }
