@@ -73,6 +73,9 @@ top R       top     clock tree       -28.8     --        +14.5    --         -- 
 top R       top     global route     --        --        --       0 (GR)     --     50,650  379.8 x 987.1    top_route_7.rst
 top R       top     detailed route   --        --        --       --         92     50,650  379.8 x 987.1    top_route_7.rst
 top R       top     final, no ECO    -82.2     -6.87     -52.8    --         92     50,650  379.8 x 987.1    top_route_7.rst
+top S       top     clock tree       -27.2     --        -17.8    --         --     --      379.8 x 987.1    top_clock_3.rst
+top S       top     global route     -19.9     --        +15.0    0 (GR)     --     --      379.8 x 987.1    top_clock_3.rst
+top S       top     detailed route   -74.5     -0.84     +6.6     --         93     --      379.8 x 987.1    top_clock_3.rst
 =========== ======= ================ ========= ========= ======== ========== ====== ======= ================ ===============
 
 GP is the global placer's final overflow, GR the global router's. The
@@ -123,3 +126,7 @@ views with the trunk of commit b1951da; its global-route row is the one
 with the clock layers at M6 and M7 (commit cc243f9). Its detailed-route row gives the
 violations after pass 4, and its final row the flat timing of the routed
 top without the ECO, which crashed (setup at SS, hold at FF).
+Top S (``runs/top_clock_3.rst``) is run R's placed top with the trunk on
+the calibrated estimate (commit 0849cac); its detailed-route row gives
+setup and hold on the extracted route before the ECO, and its cell counts
+were not read.

@@ -144,3 +144,45 @@ resistance. The extraction does the same, so the repair is now on
 
 The stage took 19.0 minutes and ended with no overflow, hold repaired to
 its 15 ps margin and one setup endpoint (``u_intake/tri_ready``) short.
+
+Detailed route and extraction
+-----------------------------
+
+``make -f flow/top.mk top-route TOP_CORES=14`` took 43.0 minutes (27.6 GB),
+with 755, 104 and 93 violations after passes 2, 3 and 4. The 93 are of the
+kind run R left (68 Metal Spacing, 21 Lef58SpacingEndOfLine, 2
+Lef58EolKeepOut, 2 Short) at the east walkers' quad pins on the spine's east
+edge. On run R's route a VSS M6 strap of the spine ends at x = 164.098 um,
+0.1 um from the walker's edge, beside ``walker[10]``'s pin
+``quad_data[37]``, and the router's M5 and M6 access to such pins broke
+spacing to the strap and to the walker. That was read on one pin and not
+fixed.
+
+The ECO stage, which now extracts the routed top in a process of its own,
+read before repair::
+
+    Routed, before the ECO:
+    worst slack max -74.54
+    tns max -836.99
+    worst slack min 6.57
+
+against -82.2 ps, -6,874 ns of setup and -51 ps of hold on run R. The
+worst setup endpoints are port 7's lane FIFO registers. An STA session on
+the same SPEF gives the walker clock pins 375.0 to 392.5 ps at SS, late
+rising, against 382.4 to 385.1 ps on the calibrated placement estimate and
+398.2 to 424.8 ps on run R. The pins part by 17.5 ps, so the 10 ps rule is
+still missed. The flat check with the walkers' own netlists was not run on
+run S.
+
+The ECO's repair took setup to -1.9 ps (``u_intake/tri_ready``) with 113
+cells resized and hold to +11.2 ps with 6 buffers, in its own session's
+estimate. Its detailed route then stopped at 40% of the first pass::
+
+    [ERROR DRT-1231] Pin u_setup/first_b\[47\]$_DFF_P_/SE does not have access point
+    [ERROR FLW-0815] Detailed route of the ECO stopped: DRT-1231
+
+The script meant to take that pin's net off and route again, but the error
+that reaches Tcl carries only its code, so the pin name was never found.
+The stage now reads the pin from its own log, and the ECO was started again
+on 12 threads. Its result, the final database, flat timing and the sign-off
+run of run S are not in this record.

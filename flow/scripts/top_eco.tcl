@@ -242,9 +242,19 @@ proc eco_detailed_route { block report } {
                      -droute_end_iter $::env(TOP_ECO_ROUTE_PASSES) -verbose 1 } message] } {
       return
     }
-    if { $attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name] } {
+    # The error carries only its code; the pin is named in the stage's log.
+    set log_text ""
+    set log_file $::env(LOG_DIR)/5_4_eco.log
+    if { [file exists $log_file] } {
+      set stream [open $log_file]
+      set log_text [read $stream]
+      close $stream
+    }
+    set found [regexp -all -inline {Pin (\S+) does not have access point} "$log_text\n$message"]
+    if { $attempt >= 3 || [llength $found] == 0 } {
       utl::error FLW 815 "Detailed route of the ECO stopped: $message"
     }
+    set pin_name [string map {\\ {}} [lindex $found end]]
     set iterm [$block findITerm $pin_name]
     if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
       utl::error FLW 816 "Detailed route of the ECO stopped on $pin_name, which is not a connected pin: $message"

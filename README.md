@@ -36,8 +36,8 @@ crashed in its detailed route (a segmentation fault after
 of setup at SS and -51 ps of hold at FF. The top's last sign-off run is
 still run M's (SIGNOFF OPEN, 20 checks passed). Every miss stands in `signoff/pending`. Figures
 come from the runs named in `runs/runs.rst` and the records beside them;
-the README's figures are those of commit fff4dfa and the records that
-follow it.
+the README's figures for run S are those of commits 0849cac and fc9aa5b, and
+those for run R of commit fff4dfa, with the records that follow them.
 
 ## Targets and results
 
@@ -52,11 +52,11 @@ follow it.
 | SLVT share | at most 32% of cells | walker v20 20.0% routed; top 18.5% on run M's final database | `walker-report` on v20, `check-vt` on run M | met |
 | top placed setup at SS | within 5% of the period | -16.2 ps (run R, on views with derated checks); -1.2 ps (run Q) | `runs/top_route_7.rst`, `runs/top_place_5.rst` | met |
 | top global route overflow | none | 0 (run R after its tree, 15.58% usage; runs N, O, Q) | `runs/top_route_7.rst` | met |
-| top detailed route | 0 violations | run R: 14,976 after pass 0, 92 after pass 4 (all on the spine's east edge at the east walkers' quad pins); the ECO's re-route crashed | `runs/top_route_7.rst` | open |
+| top detailed route | 0 violations | run S: 93 after pass 4 (east walkers' quad pins on the spine's east edge); run R: 92; run S's ECO stopped on DRT-1231 and is being run again | `runs/top_clock_3.rst`, `runs/top_route_7.rst` | open |
 | top cells | planned 32,000 | run R: 40,437 placed with scan, 50,650 after the tree (6,888 hold buffers) | top R, `runs/top_route_7.rst` | over |
-| clock insertion to any flop | 595 ps (plan: 560 ps flat, extracted) | run R routed, flat on OpenRCX parasitics: 661.7 ps at SS at `u_intake/link_data[2]`; walker pins 398.2 to 424.8 ps (294.7 to 297.1 ps on placement parasitics) | `check-flat` on run R, `runs/top_route_7.rst` | missed |
+| clock insertion to any flop | 595 ps (plan: 560 ps flat, extracted) | run S routed and extracted, top on the walkers' views: walker pins 375.0 to 392.5 ps at SS, walkers' latest flops near 601 ps with their own tree (flat not run); run R flat: 661.7 ps | `runs/top_clock_3.rst`, `runs/top_route_7.rst` | missed |
 | block-wide skew | 100 ps (plan: 80 ps) | run R routed, flat: 81.5 ps at SS, 82.8 ps at FF | `check-flat` on run R, `runs/top_route_7.rst` | met against the limit, over the plan |
-| top hold after the tree | signoff `slack` | run R: +14.5 ps after the tree's repair, setup -28.8 ps; -95.3 ps at FF by sign-off after run M's one routing pass | top R, top M | open |
+| top hold after the tree | signoff `slack` | run S: -17.8 ps after the tree, +15.0 ps after the global route's repair, +6.6 ps at FF on the extracted route before the ECO (setup -74.5 ps at SS) | top S, `runs/top_clock_3.rst` | open |
 | walker Liberty views against extraction | within 10 ps | 7.6 ps at SS, 4.0 at TT, 3.3 at FF on 3,176 port paths each, early and late, both sides under the top's derates | `make -f flow/flow.mk walker-views-check` on walker v20, `runs/walker_views.rst` | met |
 | mutants, default draw | 85% of 30, 70% of 20 | walker 30/30 and 20/20; top 29/30 and 19/20 | signoff `--only mutants` at 54e83d5 | met |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | signoff `--only coverage` at 54e83d5 | met |
@@ -75,6 +75,19 @@ reach the fill goal (doc/design_review.rst, S3), so the block is about
 1.0 million cells rather than the 430,000 of the requirements.
 
 ## What is open
+
+- Run S (`runs/top_clock_3.rst`, flow of commit 0849cac and the ECO fix
+  fc9aa5b) is the latest top. Its trunk is balanced on an estimate
+  calibrated from run R's extraction (the extraction rules give M6 and M7
+  their minimum-width resistance at any width). On the extracted route the
+  walker pins read 375.0 to 392.5 ps at SS, so the walkers' latest flops
+  sit near 601 ps against the specification's 595 ps and the plan's 560 ps.
+  On this wire no spacing or cell tried reached the 351 ps at the pins that
+  the plan needs with the frozen walker.
+- Run S's ECO (repair to -1.9 ps setup and +11.2 ps hold in its session)
+  stopped in its detailed route on DRT-1231; the retry now reads the pin
+  from the stage's log and the stage is being run again. Final database,
+  flat timing and sign-off of run S are not done.
 
 - The clock trunk on extraction: run R's routed trunk is about 40% slower
   than the estimate it was balanced on, so the latest flop is at 661.7 ps
