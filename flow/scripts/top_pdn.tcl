@@ -32,6 +32,10 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # WALKERS
+# The halo holds the top grid's straps 0.16 um further back from every walker,
+# so that a V5 via fits on an M5 track between an M6 strap end and a quad pin
+# with both spacings (0.227 um). Without it the M6 VSS straps of the spine
+# ended 0.104 um from the east column's pins.
 define_pdn_grid -name walker -voltage_domains CORE -macro -cells rast_walker \
-  -orient {R0 MY} -grid_over_boundary
+  -orient {R0 MY} -grid_over_boundary -halo 0.16
 add_pdn_connect -grid walker -layers {M6 M7} -cut_pitch {0.08 0.08}
