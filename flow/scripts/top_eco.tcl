@@ -234,8 +234,9 @@ foreach { net rule } $ruled {
   $net setNonDefaultRule $rule
 }
 utl::info FLW 806 "Non-default rules put back on [expr { [llength $ruled] / 2 }] nets."
-# The router can stop early on a pin of an untouched net that it finds without an access point (DRT-1231): that
-# net's wires come off too and the route starts again, at most three times.
+# The router can stop early on a pin of an untouched net that it finds without an access point (DRT-1231). That net's
+# wires come off and the route starts again. Should it stop a second time, every wire comes off and the whole top is
+# routed again from its guides, which takes about as long as the routing stage.
 proc eco_detailed_route { block report } {
   for { set attempt 1 } { 1 } { incr attempt } {
     if { ![catch { detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/maze_eco.log \
@@ -254,14 +255,28 @@ proc eco_detailed_route { block report } {
     if { $attempt >= 3 || [llength $found] == 0 } {
       utl::error FLW 815 "Detailed route of the ECO stopped: $message"
     }
-    set pin_name [string map {\\ {}} [lindex $found end]]
+    # The database keeps the escapes of bus bits in instance names, as the router prints them.
+    set pin_name [lindex $found end]
     set iterm [$block findITerm $pin_name]
+    if { $iterm == "NULL" } {
+      set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+    }
     if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
       utl::error FLW 816 "Detailed route of the ECO stopped on $pin_name, which is not a connected pin: $message"
     }
-    set net [$iterm getNet]
-    if { [$net getWire] ne "NULL" } { odb::dbWire_destroy [$net getWire] }
-    utl::warn FLW 817 "Detailed route stopped on $pin_name; wires taken off [$net getName], route started again."
+    if { $attempt == 1 } {
+      set net [$iterm getNet]
+      if { [$net getWire] ne "NULL" } { odb::dbWire_destroy [$net getWire] }
+      utl::warn FLW 817 "Detailed route stopped on $pin_name; wires taken off [$net getName], route started again."
+    } else {
+      set cleared 0
+      foreach net [$block getNets] {
+        if { [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL" } { continue }
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+      utl::warn FLW 819 "Detailed route stopped on $pin_name again; wires taken off all $cleared routed nets, route started again."
+    }
   }
 }
 eco_detailed_route $block $::env(REPORTS_DIR)/5_4_eco_drc.rpt
