@@ -53,8 +53,10 @@ gds-walker:
 	$(MAKE) -j1 -f flow/flow.mk walker-place walker-cts walker-grt walker-route walker-eco walker-final walker-views \
 	  WALKER_CORES=$(SIGNOFF_JOBS)
 
+# The ECO stage (make -f flow/top.mk top-eco) is left out until its re-route ends clean: on run T it repaired setup
+# to -27.7 ps but left 890 route violations, where the routing stage had left none.
 gds-top: gds-walker
-	$(MAKE) -j1 -f flow/top.mk top-place top-cts top-grt top-route top-eco top-gds TOP_CORES=$(SIGNOFF_JOBS)
+	$(MAKE) -j1 -f flow/top.mk top-place top-cts top-grt top-route top-gds TOP_CORES=$(SIGNOFF_JOBS)
 
 signoff-walker: gds-walker
 	$(SIGNOFF) run signoff/rast_walker.toml -j $(SIGNOFF_JOBS)
