@@ -42,3 +42,20 @@ net ``idle`` of the routed walker and sees the check fail with
 ``make -f flow/checks.mk check-scan-walker`` on the rebuilt walker shifted
 all four chains (1,168, 1,169, 1,168 and 1,169 flops, 3,509 cycles) with
 no failure.
+
+Second rebuild (run T)
+----------------------
+
+The build folder was lost again with its machine. ``make gds-walker``
+(8 threads, nothing beside it) rebuilt walker v20 in 70 minutes, from
+14:36 to 15:46: synthesis 0.9, placement 5.0, tree 3.4, global route 10.2,
+detailed route 23.6 minutes (0 violations), then the ECO, the final stage
+and the three views. The final report gives +6.92 ps of setup at SS, as
+v20 did, and the walker's whole ``signoff run`` (``-j 6``, 13 minutes)
+ended SIGNOFF PASS with 28 checks passed and the record check's 16 items
+within 2% of ``runs/signoff.csv``. The top was then rebuilt as run T
+(``runs/top_route_8.rst``): placement 13, tree 9, global route 16 and
+detailed route 41 minutes.
+
+A CI dry run of commit 2b49181 from a clean clone with an empty HOME
+passed in 10 min 39 s beside the walker's build.

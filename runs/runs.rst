@@ -76,6 +76,11 @@ top R       top     final, no ECO    -82.2     -6.87     -52.8    --         92 
 top S       top     clock tree       -27.2     --        -17.8    --         --     --      379.8 x 987.1    top_clock_3.rst
 top S       top     global route     -19.9     --        +15.0    0 (GR)     --     --      379.8 x 987.1    top_clock_3.rst
 top S       top     detailed route   -74.5     -0.84     +6.6     --         93     --      379.8 x 987.1    top_clock_3.rst
+top T       top     detailed place   -16.2     --        --       --         --     --      379.8 x 987.1    top_route_8.rst
+top T       top     clock tree       -27.2     --        -17.8    --         --     --      379.8 x 987.1    top_route_8.rst
+top T       top     global route     -19.9     --        +15.0    0 (GR)     --     --      379.8 x 987.1    top_route_8.rst
+top T       top     detailed route   -74.6     -0.84     +6.6     --         0      --      379.8 x 987.1    top_route_8.rst
+top T       top     ECO, final       -27.7     -0.08     --       --         890    --      379.8 x 987.1    top_route_8.rst
 =========== ======= ================ ========= ========= ======== ========== ====== ======= ================ ===============
 
 GP is the global placer's final overflow, GR the global router's. The
@@ -130,3 +135,9 @@ Top S (``runs/top_clock_3.rst``) is run R's placed top with the trunk on
 the calibrated estimate (commit 0849cac); its detailed-route row gives
 setup and hold on the extracted route before the ECO, and its cell counts
 were not read.
+Top T (``runs/top_route_8.rst``) is run S's flow with the grid held
+0.16 um off the walkers (commit b97b3b5), rebuilt from the committed files
+on a new machine with the walker. Its detailed-route row gives setup and
+hold on the extracted route before the ECO; its ECO row gives the final
+report of the ECO's database, whose re-route left 890 violations, so run
+T's final database is the route without the ECO.
