@@ -169,3 +169,67 @@ top without the ECO (``top-gds`` straight after ``top-route``), and
 behind the routing stage's was not found. The two differ in that the ECO
 session had run the router twice before, removed and placed the fill
 cells, and carries the repair's cells.
+
+Final top and sign-off
+----------------------
+
+``make -f flow/top.mk top-gds`` on the route without the ECO took 7.9
+minutes. Its final report reads -74.58 ps of setup at SS (TNS -0.84 ns),
+as the ECO's extraction did. ``signoff run signoff/huacho_rast.toml
+--only function,logic,layout,timing,project,lvs -j 8`` (drc left out,
+22 minutes) gave::
+
+    PASS  routing / lvs / ir      (only "nothing fails under the pending row ...: remove the row")
+    PASS  equiv / rtl             (the same, for run M's rows on the RTL since changed)
+    OPEN  parasitics   0 of 3 items passed
+          4984 of 57796 loaded nets have no or partial parasitics: chain_data\[1000\], ...
+    OPEN  electrical   6 of 13 items passed
+          slew/func/SS: 419 pins over; worst walker[7].u_spine/place21711/A 0.5967 ns (at most 0.32)
+          port_buffers: 3 ports meet logic with no buffer or pad between: scan_en, scan_out[8], scan_out[9]
+    OPEN  slack        29 of 30 items passed
+          setup/func/SS: -0.074585 ns, walker[7].u_spine/return_data[38]$_DFF_P_/QN to
+          port[7].u_merge/lane_fifo[0].u_fifo/push_data_n[38]$_DFF_P_/D; 30 of 28545 endpoints miss
+    FAIL  record       11 of 15 items passed (die and core area, setup and hold against run M's)
+    SIGNOFF FAIL huacho_rast (not signed off): 20 passed; failed: equiv, rtl, routing, ir, lvs, record;
+          open: parasitics, slack, electrical; not applicable: frozen, antenna, rebuilt, faults; not run: drc
+
+Routing (the technology LEF's rules, no open or short), lvs (metal and
+vias traced to every pin), the static drop on both rails, equivalence and
+the RTL match pass for the first time on a finished top, so their pending
+rows were removed. The 4,984 nets without parasitics are exactly the 14
+walker-to-walker joins of 356 abutted pins: they have no wire, so the
+extractor writes nothing for them. A second run with ``--record`` was
+stopped by the machine's memory limit beside flat timing, so the record
+row stays pending. Sign-off reads 241.2 mW for the block.
+
+The project's own checks on the final layouts (``make -k -f
+flow/checks.mk checks``):
+
+================================ ==========================================
+check                            run T
+================================ ==========================================
+scan shift, walker               4 chains of 1,168 and 1,169 flops, 0 failures
+scan shift, top                  10 chains (9,344 to 9,352, 5,711, 5,712 flops), 28,058 cycles, 0 failures
+reset, four-state                218 signal runs, 0 failures
+SLVT share                       walker 20.0%, top 19.7% (limit 32%)
+walker utilization               57.77%
+channels                         2.16 um widest (limit 10)
+stamp engine equivalence         passed (k-induction)
+================================ ==========================================
+
+Flat timing (``scripts/flat_timing.py --jobs 2`` on the final top, each
+walker as its netlist and SPEF) in func mode:
+
+================================ ================= =================
+figure                           SS                FF
+================================ ================= =================
+flops with a clock arrival       86,191 of 86,191  86,191 of 86,191
+insertion, latest flop           603.3 ps (fails)  441.0 ps
+skew                             46.2 ps           33.1 ps
+setup                            -74.6 ps (fails)  +108.6 ps
+hold                             +21.3 ps          +6.6 ps
+================================ ================= =================
+
+The latest flop is ``u_dispatch/mark[3]`` in the foot, 8 ps over the
+specification's 595 ps. Run R read 661.7 ps and 81.5 ps of skew; the
+calibrated trunk took 58 ps off the insertion and 35 ps off the skew.

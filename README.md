@@ -33,8 +33,10 @@ record), and leaves slack (setup -74.6 ps at SS, hold met), electrical
 pins, which have no wire) open; drc was not run on run T. On extraction
 the walker clock pins lie at 375.1 to 392.4 ps at SS: the lower half is
 13 ps late, because its trunk nets carry more capacitance than the
-estimate they were balanced on, so the walkers' latest flops sit near
-601 ps against the specification's 595 ps. Every miss stands in
+estimate they were balanced on. Flat timing of the final top puts the
+latest flop at 603.3 ps at SS (a dispatch register in the foot) against
+the specification's 595 ps, with 46.2 ps of block-wide skew (limit
+100 ps). Every miss stands in
 `signoff/pending`. Figures come from the runs named in `runs/runs.rst` and
 the records beside them; those for run T are of commit 4c656b2 and the
 records that follow it.
@@ -49,23 +51,23 @@ records that follow it.
 | walker clock insertion, skew (SS) | 350 ps, 80 ps | 232.5 ps, 23.0 ps (52.8 ps with derates), with the func constraints' 29 ps clock driver | walker v20, `runs/walker_route_2.rst` | met |
 | walker cells | planned 52,000 | 56,798 synthesized, 63,737 final (with taps) | walker v20 | over the plan |
 | walker utilization | 58% on the final walker (57.5 to 58.5%) | 57.77% (`make -f flow/checks.mk check-util`) | walker v20 | met |
-| SLVT share | at most 32% of cells | walker v20 20.0% routed; top 18.5% on run M's final database | `walker-report` on v20, `check-vt` on run M | met |
+| SLVT share | at most 32% of cells | walker v20 20.0%; top 19.7% on run T's final database | `check-vt` on run T | met |
 | top placed setup at SS | within 5% of the period | -16.2 ps (run R, on views with derated checks); -1.2 ps (run Q) | `runs/top_route_7.rst`, `runs/top_place_5.rst` | met |
 | top global route overflow | none | 0 (run R after its tree, 15.58% usage; runs N, O, Q) | `runs/top_route_7.rst` | met |
 | top detailed route | 0 violations | run T: 0 after pass 4 (13,868, 1,299, 637, 11, 0); its ECO's re-route left 890, so the final top is without the ECO | `runs/top_route_8.rst` | met without the ECO |
 | top cells | planned 32,000 | run R: 40,437 placed with scan, 50,650 after the tree (6,888 hold buffers) | top R, `runs/top_route_7.rst` | over |
-| clock insertion to any flop | 595 ps (plan: 560 ps flat, extracted) | run T routed and extracted, top on the walkers' views: walker pins 375.1 to 392.4 ps at SS, lower half 13 ps late, walkers' latest flops near 601 ps with their own tree; run R flat: 661.7 ps | `runs/top_route_8.rst`, `runs/top_route_7.rst` | missed |
-| block-wide skew | 100 ps (plan: 80 ps) | run R routed, flat: 81.5 ps at SS, 82.8 ps at FF | `check-flat` on run R, `runs/top_route_7.rst` | met against the limit, over the plan |
+| clock insertion to any flop | 595 ps (plan: 560 ps flat, extracted) | run T final, flat: 603.3 ps at SS (`u_dispatch/mark[3]`), 441.0 ps at FF; walker pins 375.1 to 392.4 ps at SS, the lower half 13 ps late | `check-flat` on run T, `runs/top_route_8.rst` | missed |
+| block-wide skew | 100 ps (plan: 80 ps) | run T final, flat: 46.2 ps at SS, 33.1 ps at FF | `check-flat` on run T, `runs/top_route_8.rst` | met |
 | top hold | signoff `slack` | run T final (no ECO): hold met at FF (+6.6 ps); setup -74.6 ps at SS on 30 of 28,545 endpoints | `signoff run` on run T, `runs/top_route_8.rst` | setup open |
 | walker Liberty views against extraction | within 10 ps | 7.6 ps at SS, 4.0 at TT, 3.3 at FF on 3,176 port paths each, early and late, both sides under the top's derates | `make -f flow/flow.mk walker-views-check` on walker v20, `runs/walker_views.rst` | met |
 | mutants, default draw | 85% of 30, 70% of 20 | walker 30/30 and 20/20; top 29/30 and 19/20 | signoff `--only mutants` at 54e83d5 | met |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | signoff `--only coverage` at 54e83d5 | met |
-| scan chains shift intact | own check | walker v20: 4 chains of 1,168 and 1,169 flops; top, run M's final netlists: 10 chains of 5,711 to 9,352 flops | `check-scan-walker` on v20, `check-scan-top` on run M | met on the walker; the top on run M's netlist |
-| channels | at most 10 um | 2.16 um widest, columns abutted (run M) | `check-channels` on run M | met |
+| scan chains shift intact | own check | walker v20: 4 chains of 1,168 and 1,169 flops; top, run T's final netlists: 10 chains of 5,711 to 9,352 flops, 28,058 cycles | `check-scan-walker`, `check-scan-top` on run T | met |
+| channels | at most 10 um | 2.16 um widest, columns abutted | `check-channels` on run T | met |
 | control outputs known after reset | own check (Icarus, four-state) | every control output known at both levels | `runs/checks.rst` | met |
 | stamp engine after the post-freeze change | own check | matches the frozen engine from reset, proven by k-induction | `make -f flow/checks.mk check-step-equiv` at bf9f030 | met |
 | whole `signoff run`, top | signoff | run T final, without drc: SIGNOFF FAIL only for pending rows to remove (routing, lvs, ir, equiv, rtl now pass) and the record; with the pending list updated, open: slack, electrical (419 slew pins at SS), parasitics (4,984 nets of abutted walker pins); drc not run | `signoff run signoff/huacho_rast.toml --only function,logic,layout,timing,project,lvs`, `runs/top_route_8.rst` | open |
-| flat timing across the hierarchy | own check | run R routed: every one of 86,191 flops clocked in both modes; insertion 661.7 ps at SS over its limit; views at SS read setup -86.5 ps and flat -82.2 ps | `check-flat` on run R, `runs/top_route_7.rst` | failing on run R |
+| flat timing across the hierarchy | own check | run T final (no ECO), func: every one of 86,191 flops clocked; insertion 603.3 ps at SS and setup -74.6 ps at SS fail; hold +6.6 ps at FF | `check-flat` on run T, `runs/top_route_8.rst` | failing on run T |
 
 Every miss of either level's sign-off runs stands in `signoff/pending` with
 its figure. The walker is over its planned cell count because the 47-bit
@@ -92,8 +94,9 @@ is the detailed route without the ECO.
   pins) carry no wire, so the extraction writes nothing for them and
   sign-off counts them as nets without parasitics.
 - Clock insertion: the walker pins lie at 375.1 to 392.4 ps at SS on
-  extraction, the lower half 13 ps late, so the walkers' latest flops sit
-  near 601 ps (specification 595 ps, plan 560 ps). The lower half's trunk
+  extraction, the lower half 13 ps late, and flat timing puts the latest
+  flop at 603.3 ps at SS (specification 595 ps, plan 560 ps), a register
+  of the dispatch in the foot, whose taps follow the same trunk. The lower half's trunk
   nets carry 15 to 60% more capacitance than the single estimate the trunk
   was balanced on. Three trunks were built and routed (runs R, S and T);
   none reached 351 ps at the pins, which the plan needs with the frozen
