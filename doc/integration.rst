@@ -250,14 +250,12 @@ level  share  measured                                                run
 ====== ====== ======================================================= ========================
 walker 1.0%   passed in the walker's whole sign-off run; the figure   walker v20,
               is not recorded                                         ``runs/walker_route_2.rst``
-top    2.0%   VSS 3.42% (24 mV, at the south edge), VDD passed. The   run M,
-              core now starts three rows up, which brought every via  ``runs/top_route_5.rst``,
-              stack of that rail back (run N), but no layout with it  ``runs/top_route_6.rst``
-              has been measured
+top    2.0%   0.90% on the worse rail (6.3 mV), both rails passed     run T,
+                                                                      ``runs/top_route_8.rst``
 ====== ====== ======================================================= ========================
 
-Sign-off's power figure is 13.86 mW for walker v20 and 243.5 mW for
-the block of run M (``runs/signoff.csv``). At the top, sign-off counts each
+Sign-off's power figure is 13.86 mW for walker v20 and 241.2 mW for
+the block of run T (``runs/top_route_8.rst``). At the top, sign-off counts each
 walker copy with its own run's power.
 
 Clock
@@ -536,41 +534,41 @@ What was checked
      - 57.77% (goal 58%)
      - walker v20, ``check-util``
      - met
-   * - block, whole sign-off run
-     - SIGNOFF OPEN, 20 checks passed
-     - run M, ``runs/top_route_6.rst``
+   * - block, sign-off run without drc
+     - routing, lvs, ir, equiv, rtl pass; slack, electrical, parasitics open
+     - run T, ``runs/top_route_8.rst``
      - open
    * - block setup (SS), hold (FF)
-     - -179.0 ps, -95.3 ps
-     - run M, one routing pass
-     - open
-   * - block static drop, VSS
-     - 3.42% (share 2.0%)
-     - run M
-     - open
+     - -74.6 ps, +6.6 ps
+     - run T, final top without the ECO
+     - setup open
+   * - block static drop
+     - 0.90% worst rail, 6.3 mV (share 2.0%)
+     - run T
+     - met
    * - block DRC, LVS
-     - 20 rules with 2,048 markers; 753 shorts
-     - run M
-     - open
+     - DRC not run; LVS (metal and vias traced to every pin) passes
+     - run T
+     - DRC open
    * - insertion, skew, flat (SS)
-     - 705.0 ps, 138.4 ps (limits 595, 100)
-     - run M, ``check-flat``
-     - missed
+     - 603.3 ps, 46.2 ps (limits 595, 100)
+     - run T, ``check-flat``
+     - insertion missed
    * - scan shift, every chain
      - 10 chains intact, 28,058 cycles
-     - run M, ``check-scan-top``
+     - run T, ``check-scan-top``
      - met
    * - control outputs known after reset
      - every one, at both levels
      - ``runs/checks.rst``
      - met
    * - SLVT share
-     - walker 20.0%, top 18.5% (limit 32%)
-     - walker v20 (``runs/walker_route_2.rst``), run M, ``check-vt``
+     - walker 20.0%, top 19.7% (limit 32%)
+     - walker v20, run T, ``check-vt``
      - met
    * - channels
      - 2.16 um widest (limit 10)
-     - run M, ``check-channels``
+     - run T, ``check-channels``
      - met
    * - fill throughput
      - 60.85 pixels per clock (goal 60)
@@ -583,13 +581,13 @@ What was checked
 
 Not checked yet:
 
-- The sign-off figures of run T's finished route: its timing, drop, DRC,
-  LVS and flat insertion and skew. The block rows above are those of
-  run M, a top of walker v19 that stopped after the router's first pass.
-- The top's part of the hand-off and its abstract, which need the top's
-  final database. ``top_abstract.tcl`` was tried only on a stand-in of the
-  L, where it wrote the L on every layer and failed, as it should, on a
-  wire placed in the notch.
+- DRC of run T's final top, and its timing after an ECO that routes
+  clean. The figures above are of the top without the ECO
+  (``runs/top_route_8.rst``).
+- The top's part of the hand-off. On run T's final database
+  ``top_abstract.tcl`` wrote the L, but its own check failed: the supply
+  pins come out on M1, M2, M6, M8 and M9 (732 shapes on each rail) where
+  only the M9 mesh should be, so ``make handoff`` removed the top's part.
 - The pin offsets on a placed top of the current walker (the table above
   comes from the pin script's rules).
 - The chip's connection to the M9 supply pins, and the drop from the

@@ -200,7 +200,15 @@ rows were removed. The 4,984 nets without parasitics are exactly the 14
 walker-to-walker joins of 356 abutted pins: they have no wire, so the
 extractor writes nothing for them. A second run with ``--record`` was
 stopped by the machine's memory limit beside flat timing, so the record
-row stays pending. Sign-off reads 241.2 mW for the block.
+row stays pending. Sign-off reads 241.2 mW for the block and a static
+drop of 0.90% (6.3 mV) on the worse rail, against the top's 2.0% share.
+
+``make handoff`` copied the walker's part, but the top's abstract
+(``top_abstract.tcl``) failed its own check: the supply pins came out on
+M1, M2, M6, M8 and M9 (732 shapes on each rail), not on the M9 mesh
+alone, so the top's part was removed. Taking the supplies' special wires
+below M9 off in the abstract's session did not change the 732 shapes, so
+they come from elsewhere; not traced.
 
 The project's own checks on the final layouts (``make -k -f
 flow/checks.mk checks``):

@@ -111,8 +111,10 @@ is the detailed route without the ECO.
   18 of 20. Its six survivors were read and simulated side by side with
   the plain top, and each is argued equivalent (`runs/mutants_seed2.rst`).
   The arguments are not formal proofs.
-- The top's part of the hand-off (`make handoff`) has not been built from
-  run T.
+- The top's part of the hand-off: on run T's final database the top's
+  abstract fails its own check, with supply pins on M1, M2, M6, M8 and M9
+  rather than the M9 mesh alone, so `make handoff` builds the walker's
+  part only.
 
 ## Building and testing
 
