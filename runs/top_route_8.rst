@@ -241,3 +241,12 @@ hold                             +21.3 ps          +6.6 ps
 The latest flop is ``u_dispatch/mark[3]`` in the foot, 8 ps over the
 specification's 595 ps. Run R read 661.7 ps and 81.5 ps of skew; the
 calibrated trunk took 58 ps off the insertion and 35 ps off the skew.
+
+Shift mode gives the same insertion (603.3 ps at SS). Views against flat
+(the top timed on the walker views, then flat) agree within 10 ps on 12
+of the 16 figures. Hold into the walkers at FF reads 10.7 ps on the views
+and 25.3 ps flat in both modes (views pessimistic by 14.6 ps), and shift
+setup into the walkers at SS reads 4,609.7 ps on the views and 4,444.9 ps
+flat (views optimistic by 164.8 ps on a path with over 4 ns to spare).
+Neither was traced; the flat figures are the binding ones. The check ends
+with 7 failures.

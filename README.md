@@ -67,7 +67,7 @@ records that follow it.
 | control outputs known after reset | own check (Icarus, four-state) | every control output known at both levels | `runs/checks.rst` | met |
 | stamp engine after the post-freeze change | own check | matches the frozen engine from reset, proven by k-induction | `make -f flow/checks.mk check-step-equiv` at bf9f030 | met |
 | whole `signoff run`, top | signoff | run T final, without drc: SIGNOFF FAIL only for pending rows to remove (routing, lvs, ir, equiv, rtl now pass) and the record; with the pending list updated, open: slack, electrical (419 slew pins at SS), parasitics (4,984 nets of abutted walker pins); drc not run | `signoff run signoff/huacho_rast.toml --only function,logic,layout,timing,project,lvs`, `runs/top_route_8.rst` | open |
-| flat timing across the hierarchy | own check | run T final (no ECO), func: every one of 86,191 flops clocked; insertion 603.3 ps at SS and setup -74.6 ps at SS fail; hold +6.6 ps at FF | `check-flat` on run T, `runs/top_route_8.rst` | failing on run T |
+| flat timing across the hierarchy | own check | run T final (no ECO), func: every one of 86,191 flops clocked; insertion 603.3 ps at SS and setup -74.6 ps at SS fail; hold +6.6 ps at FF; views against flat off by 14.6 ps (hold into the walkers at FF) and 164.8 ps (shift setup into the walkers) | `check-flat` on run T, `runs/top_route_8.rst` | failing on run T |
 
 Every miss of either level's sign-off runs stands in `signoff/pending` with
 its figure. The walker is over its planned cell count because the 47-bit
