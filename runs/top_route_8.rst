@@ -198,9 +198,14 @@ vias traced to every pin), the static drop on both rails, equivalence and
 the RTL match pass for the first time on a finished top, so their pending
 rows were removed. The 4,984 nets without parasitics are exactly the 14
 walker-to-walker joins of 356 abutted pins: they have no wire, so the
-extractor writes nothing for them. A second run with ``--record`` was
-stopped by the machine's memory limit beside flat timing, so the record
-row stays pending. Sign-off reads 241.2 mW for the block and a static
+extractor writes nothing for them. With those rows removed, a second run
+with ``--record`` (the first such try was stopped by the machine's memory
+limit beside flat timing) ends::
+
+    SIGNOFF PARTIAL huacho_rast (not signed off): 25 passed; open: parasitics, slack, electrical;
+    not applicable: frozen, antenna, rebuilt, faults, record; not run: drc
+
+and wrote run T's figures to ``runs/signoff.csv``. Sign-off reads 241.2 mW for the block and a static
 drop of 0.90% (6.3 mV) on the worse rail, against the top's 2.0% share.
 
 ``make handoff`` copied the walker's part, but the top's abstract

@@ -26,9 +26,9 @@ detailed route is the first to end at 0 violations (runs R and S: 92 and
 without the ECO: the ECO stage repaired setup to -27.7 ps, but its
 re-route, after the router stopped twice on pins without access points,
 left 890 violations. `signoff run` on the final top without drc (`--only
-function,logic,layout,timing,project,lvs`) passes routing, lvs, ir,
-equiv, rtl, clocks, sdc, gatesim, power and the goals (20 checks and the
-record), and leaves slack (setup -74.6 ps at SS, hold met), electrical
+function,logic,layout,timing,project,lvs`) passes 25 checks, routing,
+lvs, ir, equiv, rtl, clocks, sdc, gatesim, power and the goals among
+them, and leaves slack (setup -74.6 ps at SS, hold met), electrical
 (419 slew pins at SS) and parasitics (the 4,984 nets of abutted walker
 pins, which have no wire) open; drc was not run on run T. On extraction
 the walker clock pins lie at 375.1 to 392.4 ps at SS: the lower half is
@@ -66,7 +66,7 @@ records that follow it.
 | channels | at most 10 um | 2.16 um widest, columns abutted | `check-channels` on run T | met |
 | control outputs known after reset | own check (Icarus, four-state) | every control output known at both levels | `runs/checks.rst` | met |
 | stamp engine after the post-freeze change | own check | matches the frozen engine from reset, proven by k-induction | `make -f flow/checks.mk check-step-equiv` at bf9f030 | met |
-| whole `signoff run`, top | signoff | run T final, without drc: SIGNOFF FAIL only for pending rows to remove (routing, lvs, ir, equiv, rtl now pass) and the record; with the pending list updated, open: slack, electrical (419 slew pins at SS), parasitics (4,984 nets of abutted walker pins); drc not run | `signoff run signoff/huacho_rast.toml --only function,logic,layout,timing,project,lvs`, `runs/top_route_8.rst` | open |
+| whole `signoff run`, top | signoff | run T final, without drc: SIGNOFF PARTIAL, 25 checks passed (routing, lvs, ir, equiv, rtl among them); open: slack, electrical (419 slew pins at SS), parasitics (4,984 nets of abutted walker pins); drc not run | `signoff run signoff/huacho_rast.toml --only function,logic,layout,timing,project,lvs --record`, `runs/top_route_8.rst` | open |
 | flat timing across the hierarchy | own check | run T final (no ECO), func: every one of 86,191 flops clocked; insertion 603.3 ps at SS and setup -74.6 ps at SS fail; hold +6.6 ps at FF; views against flat off by 14.6 ps (hold into the walkers at FF) and 164.8 ps (shift setup into the walkers) | `check-flat` on run T, `runs/top_route_8.rst` | failing on run T |
 
 Every miss of either level's sign-off runs stands in `signoff/pending` with
