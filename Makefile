@@ -54,13 +54,15 @@ gds-walker:
 	  WALKER_CORES=$(SIGNOFF_JOBS)
 
 # The router's results repeat only at a fixed thread count, so each top stage runs at the count of the recorded run
-# (runs/runs.rst): run T placed, built its tree and routed globally on 8 threads and routed on 14. The ECO stages
-# (make -f flow/top.mk top-eco, 7 threads for run U) are left out until their route ends clean: run U's second
-# round stopped twice on pins without access points (runs/top_route_9.rst).
+# (runs/runs.rst): run T placed, built its tree and routed globally on 8 threads and routed on 14; the ECO's first
+# round (run U) ran on 7 threads and its second (run V) on 14.
 TOP_ROUTE_JOBS ?= 14
+TOP_ECO_ROUND1_JOBS ?= 7
 gds-top: gds-walker
 	$(MAKE) -j1 -f flow/top.mk top-place top-cts top-grt TOP_CORES=$(SIGNOFF_JOBS)
 	$(MAKE) -j1 -f flow/top.mk top-route TOP_CORES=$(TOP_ROUTE_JOBS)
+	$(MAKE) -j1 -f flow/top.mk top-eco-round1 TOP_CORES=$(TOP_ECO_ROUND1_JOBS)
+	$(MAKE) -j1 -f flow/top.mk top-eco-incremental TOP_CORES=$(TOP_ROUTE_JOBS)
 	$(MAKE) -j1 -f flow/top.mk top-gds TOP_CORES=$(SIGNOFF_JOBS)
 
 signoff-walker: gds-walker

@@ -19,7 +19,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # Reports, pictures and checks read what the last top-place left, so that
 # a changed RTL file does not start the flow again underneath them.
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-route top-eco-final top-eco-incremental top-gds top-report top-image top-image-route \
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-round1 top-eco-route top-eco-final top-eco-incremental top-gds top-report top-image top-image-route \
         top-floorplan-check top-floorplan-check-fails top-clean
 
 top-synth:
@@ -46,15 +46,19 @@ top-route:
 # Two rounds of repair on the routed top. The first (top_eco.tcl) repairs on the extraction of the first route and
 # routes its result again, whole, in the flow variant TOP_ECO_VARIANT, in sessions of its own: global route without
 # the flow's repair, detailed route and fill, as top-route does. The second (top_eco_incremental.tcl) repairs on the
-# extraction of that route and routes only what it changed, in its own session. Each round ends with threshold-
-# voltage swaps (top_eco_final.tcl), which touch no wire. The last result replaces 5_route.odb, so the final stage
+# extraction of that route, keeps every unchanged net's guide and routes the whole top again on the guides, in its
+# own session. Each round ends with threshold-voltage swaps (top_eco_final.tcl), which touch no wire. The last result replaces 5_route.odb, so the final stage
 # runs from it, and 5_3_fillcell.odb keeps the top as first routed, so that the stages can run again.
 TOP_ECO_VARIANT ?= eco
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/huacho_rast/$(TOP_ECO_VARIANT)
 TOP_ECO_REPORTS = $(TOP_WORK)/reports/asap7/huacho_rast/$(TOP_ECO_VARIANT)
 top-eco:
+	$(MAKE) -f $(CURDIR)/flow/top.mk top-eco-round1
+	$(MAKE) -f $(CURDIR)/flow/top.mk top-eco-incremental
+
+top-eco-round1:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(MAKE) -f $(CURDIR)/flow/top.mk top-eco-route top-eco-final top-eco-incremental
+	$(MAKE) -f $(CURDIR)/flow/top.mk top-eco-route top-eco-final
 
 top-eco-route:
 	mkdir -p $(TOP_ECO_RESULTS)
@@ -67,7 +71,7 @@ top-eco-route:
 
 top-eco-final:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_final.tcl RUN_LOG_NAME_STEM=5_5_eco_final \
-	  TOP_ECO_FINAL_INPUT=5_4_eco_routed TOP_ECO_FINAL_OUTPUT=5_5_eco_final
+	  TOP_ECO_FINAL_INPUT=5_4_eco_routed TOP_ECO_FINAL_OUTPUT=5_5_eco_final TOP_ECO_FINAL_SLEW_PASSES=0
 	cp $(TOP_RESULTS)/5_5_eco_final.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP_RESULTS)/5_5_eco_final.sdc $(TOP_RESULTS)/5_route.sdc
 

@@ -188,16 +188,20 @@ export TOP_ECO_DELAY_ROUNDS = 3
 # to TOP_ECO_SKEW_ROUNDS rounds, where hold into it and setup out of it keep TOP_ECO_SKEW_SLACK ps beyond the step.
 export TOP_ECO_SKEW_ROUNDS = 2
 export TOP_ECO_SKEW_SLACK = 5
-# The second round (top_eco_incremental.tcl) routes what it changed in its own session: the last pass of that
-# detailed route, short of the router's pass 5 (see DETAILED_ROUTE_END_ITERATION), and how many times a stop on a
-# pin without an access point (DRT-1231) takes that net's wires off and starts the route again.
-export TOP_ECO_ROUTE_PASSES = 4
+# The second round (top_eco_incremental.tcl) routes the whole top again on the kept guides in its own session: the
+# last pass of that detailed route, and how many times a stop on a pin without an access point (DRT-1231) takes that
+# net's wires off and starts the route again. Run U's first round ended its pass 4 with 2 violations (18 after pass
+# 3, 20 s for pass 4), so passes 5 to 8 are allowed here; the router stops at the first pass without a violation.
+export TOP_ECO_ROUTE_PASSES = 8
 export TOP_ECO_ROUTE_RETRIES = 6
 # The last repair, threshold-voltage swaps to TOP_ECO_FINAL_FLAVOUR on the re-routed top (top_eco_final.tcl), reads
 # the same extraction as sign-off and aims at this setup margin (ps), in at most TOP_ECO_FINAL_PASSES passes.
 export TOP_ECO_FINAL_SETUP_MARGIN = 5
 export TOP_ECO_FINAL_FLAVOUR = SL
 export TOP_ECO_FINAL_PASSES = 5
+# Passes in which the drivers of pins over the slew limit are swapped the same way. top.mk gives round 1 none, as it
+# ran for run U; round 2's repair buffers on that round's extraction first.
+export TOP_ECO_FINAL_SLEW_PASSES = 2
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_final.tcl

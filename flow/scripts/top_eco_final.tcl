@@ -1,8 +1,9 @@
 # LAST SETUP REPAIR ON THE ROUTED TOP
 # After the ECO's whole re-route, setup is repaired once more on parasitics extracted from that route, by threshold-
 # voltage swaps only: the cells of one function and drive share their layout in every flavour of the library, so
-# no pin moves and no wire is touched. Any resize that changes a cell's outline stops the stage. Hold, slew and
-# capacitance are reported, not repaired: a new cell would need routing. It reads TOP_ECO_FINAL_INPUT and writes
+# no pin moves and no wire is touched. Any resize that changes a cell's outline stops the stage. Pins over the slew
+# limit get their drivers swapped the same way; hold and capacitance are reported, not repaired: a new cell would
+# need routing. It reads TOP_ECO_FINAL_INPUT and writes
 # TOP_ECO_FINAL_OUTPUT (top.mk: after each round of the ECO).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(TOP_ECO_FINAL_INPUT).odb $::env(TOP_ECO_FINAL_INPUT).sdc
@@ -93,6 +94,54 @@ for { set pass 1 } { $pass <= $::env(TOP_ECO_FINAL_PASSES) } { incr pass } {
   utl::info FLW 836 "Swap pass $pass: [llength $paths] endpoints under the margin, $count cells swapped."
   if { $count == 0 } { break }
 }
+# SLEW
+# A pin over its slew limit at the slow corner gets the driver of its net at the fastest flavour too, whose stronger
+# output takes some of the transition off; a pin that needs more than that needs a buffer and stays in the report.
+proc final_slew_pins { file } {
+  report_check_types -max_slew -violators -scenes slow > $file
+  set pins {}
+  set stream [open $file]
+  foreach line [split [read $stream] "\n"] {
+    if { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name] } {
+      lappend pins $name
+    }
+  }
+  close $stream
+  file delete $file
+  return [lsort -unique $pins]
+}
+set slew_file $::env(RESULTS_DIR)/$::env(TOP_ECO_FINAL_OUTPUT)_slew.rpt
+for { set pass 1 } { $pass <= $::env(TOP_ECO_FINAL_SLEW_PASSES) } { incr pass } {
+  set pins [final_slew_pins $slew_file]
+  set count 0
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" } { continue }
+    set drivers {}
+    if { [get_property $pin direction] eq "output" } {
+      set drivers $pin
+    } else {
+      set net [get_nets -quiet -of_objects $pin]
+      if { $net ne "" } {
+        set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+      }
+    }
+    foreach driver $drivers {
+      set cell [get_cells -quiet -of_objects $driver]
+      if { $cell eq "" } { continue }
+      set inst [sta::sta_to_db_inst $cell]
+      if { $inst eq "NULL" || [[$inst getMaster] isBlock] } { continue }
+      set faster [final_candidate $inst $fastest]
+      if { $faster eq "" } { continue }
+      lappend swaps $inst [$inst getMaster] $cell
+      $inst swapMaster $faster
+      incr count
+    }
+  }
+  utl::info FLW 838 "Slew pass $pass: [llength $pins] pins over the limit, $count drivers swapped."
+  if { $count == 0 } { break }
+}
+
 set reverted 0
 foreach { inst master cell } $swaps {
   foreach pin [get_pins -of_objects $cell -filter "direction == output"] {

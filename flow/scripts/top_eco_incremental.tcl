@@ -1,9 +1,10 @@
 # INCREMENTAL ECO ON THE ROUTED TOP
 # The second round of repair, on the top as routed after the first (top_eco.tcl and its whole re-route): slew and
 # capacitance, setup, hold and useful skew are repaired on parasitics extracted from that route, at the slow and the
-# fast corner. Only new and resized cells move, each with a site of padding on both sides, so that no pin of a cell
-# already routed loses its access; only the nets whose pins changed, and those that the route's last report names,
-# are routed again, in this session. The result is 5_6_eco_incremental.odb.
+# fast corner. Only new and resized cells move, each with a site of padding on both sides. The incremental global
+# route gives the changed nets new guides and keeps every other net's; then every signal and clock wire comes off and
+# the detailed route runs again on those guides, in this session, so that each net keeps the path that the repair's
+# parasitics describe. The result is 5_6_eco_incremental.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(TOP_ECO_INCREMENTAL_INPUT).odb $::env(TOP_ECO_INCREMENTAL_INPUT).sdc
 set_propagated_clock [all_clocks]
@@ -251,18 +252,29 @@ foreach inst $held {
 utl::info FLW 804 "[llength $changed] cells new or resized."
 
 # ROUTING
-set rerouted 0
+# The guides of the changed nets are made new here; every other net keeps its guide from the route before.
+set touched 0
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
-      incr rerouted
+      incr touched
     }
   }
 }
-utl::info FLW 805 "Wires taken off $rerouted nets."
 global_route -end_incremental
+# Routed with only the changed nets' wires off (run U's second round, twice), the detailed route stopped in its third
+# pass on scan inputs of untouched registers that it found without an access point (DRT-1231), about 50 minutes into
+# each attempt. Every signal and clock wire therefore comes off, and the route starts again from the guides.
+set rerouted $touched
+foreach net [$block getNets] {
+  if { [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+utl::info FLW 805 "Wires taken off $rerouted nets, $touched of them on changed cells."
 unset_dont_touch [get_nets -quiet [lmap { net rule } $ruled { $net getName }]]
 foreach { net rule } $ruled {
   $net setNonDefaultRule $rule
