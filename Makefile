@@ -55,14 +55,14 @@ gds-walker:
 
 # The router's results repeat only at a fixed thread count, so each top stage runs at the count of the recorded run
 # (runs/runs.rst): run T placed, built its tree and routed globally on 8 threads and routed on 14; the ECO's first
-# round (run U) ran on 7 threads and its second (run V) on 14.
+# round (run U) ran on 7 threads, its second (run V) and third (run W) on 14.
 TOP_ROUTE_JOBS ?= 14
 TOP_ECO_ROUND1_JOBS ?= 7
 gds-top: gds-walker
 	$(MAKE) -j1 -f flow/top.mk top-place top-cts top-grt TOP_CORES=$(SIGNOFF_JOBS)
 	$(MAKE) -j1 -f flow/top.mk top-route TOP_CORES=$(TOP_ROUTE_JOBS)
 	$(MAKE) -j1 -f flow/top.mk top-eco-round1 TOP_CORES=$(TOP_ECO_ROUND1_JOBS)
-	$(MAKE) -j1 -f flow/top.mk top-eco-incremental TOP_CORES=$(TOP_ROUTE_JOBS)
+	$(MAKE) -j1 -f flow/top.mk top-eco-incremental top-eco-sizing TOP_CORES=$(TOP_ROUTE_JOBS)
 	$(MAKE) -j1 -f flow/top.mk top-gds TOP_CORES=$(SIGNOFF_JOBS)
 
 signoff-walker: gds-walker

@@ -85,6 +85,9 @@ top U       top     ECO 1, repair    -0.2      --        +9.2     --         -- 
 top U       top     ECO 1, route     -86.5     -1.62     -0.6     0 (GR)     2      --      379.8 x 987.1    top_route_9.rst
 top U       top     ECO 1, swaps     -28.7     -0.03     -0.6     --         2      --      379.8 x 987.1    top_route_9.rst
 top U       top     ECO 2, repair    +7.6      --        +10.1    --         --     --      379.8 x 987.1    top_route_9.rst
+top V       top     ECO 2, route     -31.1     -0.13     +9.9     --         0      --      379.8 x 987.1    top_route_10.rst
+top V       top     ECO 2, swaps     -31.1     -0.03     +9.9     --         0      --      379.8 x 987.1    top_route_10.rst
+top V       top     sign-off         -31.1     -0.07     +9.9     --         0      --      379.8 x 987.1    top_route_10.rst
 =========== ======= ================ ========= ========= ======== ========== ====== ======= ================ ===============
 
 GP is the global placer's final overflow, GR the global router's. The
@@ -151,6 +154,8 @@ flow/top.mk top-eco`` (7 threads). Its repair rows give timing on the
 extraction of the route before them, with the repair's new nets unwired;
 its route row the extraction of round 1's whole re-route; its swap row the
 same after threshold-voltage swaps, which move no cell. Round 2's
-incremental route stopped twice on pins without access points and has no
-row yet.
+incremental route stopped twice on pins without access points.
+Top V (``runs/top_route_10.rst``) is round 2 again, its whole top routed
+on the kept guides (commit 33534e0, 14 threads); its sign-off row is
+``signoff run`` without drc, whose TNS counts ten endpoints.
 

@@ -202,6 +202,9 @@ export TOP_ECO_FINAL_PASSES = 5
 # Passes in which the drivers of pins over the slew limit are swapped the same way. top.mk gives round 1 none, as it
 # ran for run U; round 2's repair buffers on that round's extraction first.
 export TOP_ECO_FINAL_SLEW_PASSES = 2
+# Port budgets read again on each stage's extraction (top_eco_incremental.tcl, top_eco_final.tcl). top.mk sets it for
+# round 3, the first to run with it; rounds 1 and 2 keep the reference pins of the tree, as they ran for runs U and V.
+export TOP_ECO_RECONSTRAIN = 0
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_final.tcl

@@ -6,8 +6,17 @@
 # need routing. It reads TOP_ECO_FINAL_INPUT and writes
 # TOP_ECO_FINAL_OUTPUT (top.mk: after each round of the ECO).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(TOP_ECO_FINAL_INPUT).odb $::env(TOP_ECO_FINAL_INPUT).sdc
-set_propagated_clock [all_clocks]
+# The stage's SDC keeps the reference pins that the mean clock arrival gave when the tree was built, and sign-off
+# takes them again on the final layout: on run V they lay 22 ps apart for port 4's quad_ready. With
+# TOP_ECO_RECONSTRAIN the design is loaded without constraints and they are read once the extraction is in, since a
+# port delay with a reference pin cannot be replaced.
+if { $::env(TOP_ECO_RECONSTRAIN) } {
+  close [open $::env(RESULTS_DIR)/eco_unconstrained.sdc w]
+  load_design $::env(TOP_ECO_FINAL_INPUT).odb eco_unconstrained.sdc
+} else {
+  load_design $::env(TOP_ECO_FINAL_INPUT).odb $::env(TOP_ECO_FINAL_INPUT).sdc
+  set_propagated_clock [all_clocks]
+}
 set block [ord::get_db_block]
 
 proc final_slack_report { label } {
@@ -41,6 +50,11 @@ exec $::env(OPENROAD_EXE) -no_init -exit $extract_script >@ stdout 2>@ stderr
 file delete $extract_db $extract_script
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/$::env(TOP_ECO_FINAL_OUTPUT).spef
+}
+if { $::env(TOP_ECO_RECONSTRAIN) } {
+  set ::clock_tree_built 1
+  source $::env(TOP_REPAIR_SDC)
+  set_propagated_clock [all_clocks]
 }
 final_slack_report "Routed after the ECO"
 report_checks -path_delay max -group_path_count 10 -format end -scenes slow

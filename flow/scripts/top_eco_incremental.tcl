@@ -4,10 +4,20 @@
 # fast corner. Only new and resized cells move, each with a site of padding on both sides. The incremental global
 # route gives the changed nets new guides and keeps every other net's; then every signal and clock wire comes off and
 # the detailed route runs again on those guides, in this session, so that each net keeps the path that the repair's
-# parasitics describe. The result is 5_6_eco_incremental.odb.
+# parasitics describe. It reads TOP_ECO_INCREMENTAL_INPUT and writes TOP_ECO_INCREMENTAL_OUTPUT (top.mk: rounds 2 and 3).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(TOP_ECO_INCREMENTAL_INPUT).odb $::env(TOP_ECO_INCREMENTAL_INPUT).sdc
-set_propagated_clock [all_clocks]
+set stem $::env(TOP_ECO_INCREMENTAL_OUTPUT)
+# The stage's SDC keeps the reference pins that the mean clock arrival gave when the tree was built, and sign-off
+# takes them again on the final layout: on run V they lay 22 ps apart for port 4's quad_ready. With
+# TOP_ECO_RECONSTRAIN the design is loaded without constraints and they are read once the extraction is in, since a
+# port delay with a reference pin cannot be replaced.
+if { $::env(TOP_ECO_RECONSTRAIN) } {
+  close [open $::env(RESULTS_DIR)/eco_unconstrained.sdc w]
+  load_design $::env(TOP_ECO_INCREMENTAL_INPUT).odb eco_unconstrained.sdc
+} else {
+  load_design $::env(TOP_ECO_INCREMENTAL_INPUT).odb $::env(TOP_ECO_INCREMENTAL_INPUT).sdc
+  set_propagated_clock [all_clocks]
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 # As in top_eco.tcl: the cells that the repair may not use.
@@ -53,21 +63,26 @@ foreach net [$block getNets] {
 # Extraction runs in a session of its own, on the database as edited so far. extract_parasitics rewrites every
 # net's wire as one ordered path with junctions, and detailed_route reads such wires back with segments missing
 # (run R: vias left without metal on 2,709 untouched nets, then a crash in the first pass).
-set extract_db $::env(RESULTS_DIR)/5_6_eco_extract.odb
-set extract_script $::env(RESULTS_DIR)/5_6_eco_extract.tcl
+set extract_db $::env(RESULTS_DIR)/${stem}_extract.odb
+set extract_script $::env(RESULTS_DIR)/${stem}_extract.tcl
 write_db $extract_db
 set stream [open $extract_script w]
 puts $stream "read_db $extract_db"
 puts $stream "define_process_corner -ext_model_index 0 X"
 puts $stream "extract_parasitics -ext_model_file $::env(RCX_RULES)"
-puts $stream "write_spef $::env(RESULTS_DIR)/5_6_eco_routed.spef"
+puts $stream "write_spef $::env(RESULTS_DIR)/${stem}_routed.spef"
 close $stream
 exec $::env(OPENROAD_EXE) -no_init -exit $extract_script >@ stdout 2>@ stderr
 file delete $extract_db $extract_script
 
 # One extraction serves both corners, read for each (a SPEF read once leaves the fast corner without it).
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_6_eco_routed.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_routed.spef
+}
+if { $::env(TOP_ECO_RECONSTRAIN) } {
+  set ::clock_tree_built 1
+  source $::env(TOP_REPAIR_SDC)
+  set_propagated_clock [all_clocks]
 }
 eco_slack_report "Routed, before the ECO"
 report_checks -path_delay max -group_path_count 10 -format end -scenes slow
@@ -129,7 +144,13 @@ eco_slack_report "Taps trimmed and ports buffered"
 repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_SLEW_MARGIN) -verbose
 # The repair stops with an error when it reaches its buffer limit (RSZ-0060); what it did stands, and the rest of
 # the stage goes on, with the limit's message in the log.
-if { [catch { repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_pin_swap -verbose } message] } {
+# Without buffering, setup repair only sizes cells already routed, so every net keeps its extracted parasitics. Run
+# V's round 2 buffered, and the new nets, which have none, hid 38 ps on the path into u_intake/tri_ready.
+set setup_args {}
+if { !$::env(TOP_ECO_INCREMENTAL_BUFFERING) } {
+  set setup_args {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
+}
+if { [catch { repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_pin_swap {*}$setup_args -verbose } message] } {
   utl::warn FLW 812 "Setup repair stopped: $message"
 }
 if { [catch { repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -max_buffer_percent 8 -verbose } message] } {
@@ -290,7 +311,7 @@ proc eco_detailed_route { block report } {
     }
     # The error carries only its code; the pin is named in the stage's log.
     set log_text ""
-    set log_file $::env(LOG_DIR)/5_6_eco_incremental.log
+    set log_file $::env(LOG_DIR)/$::env(TOP_ECO_INCREMENTAL_OUTPUT).log
     if { [file exists $log_file] } {
       set stream [open $log_file]
       set log_text [read $stream]
@@ -314,20 +335,20 @@ proc eco_detailed_route { block report } {
     utl::warn FLW 817 "Detailed route stopped on $pin_name (attempt $attempt); wires taken off [$net getName], route started again."
   }
 }
-eco_detailed_route $block $::env(REPORTS_DIR)/5_6_eco_incremental_drc.rpt
+eco_detailed_route $block $::env(REPORTS_DIR)/${stem}_drc.rpt
 
 # ANTENNAS
 # The routing stage leaves antenna repair to this one (SKIP_ANTENNA_REPAIR_POST_DRT): diodes go in once, and the nets
 # that get them are routed again.
-set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_6_eco_antennas_before.log]
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas_before.log]
 utl::info FLW 818 "Antenna check after the ECO's route: $antenna_nets nets in violation."
 if { $antenna_nets > 0 && [repair_antennas] } {
-  eco_detailed_route $block $::env(REPORTS_DIR)/5_6_eco_antenna_drc.rpt
+  eco_detailed_route $block $::env(REPORTS_DIR)/${stem}_antenna_drc.rpt
 }
 
 # FILL
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-orfs_write_db $::env(RESULTS_DIR)/5_6_eco_incremental.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_6_eco_incremental.sdc
+orfs_write_db $::env(RESULTS_DIR)/$stem.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$stem.sdc
