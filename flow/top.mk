@@ -19,7 +19,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # Reports, pictures and checks read what the last top-place left, so that
 # a changed RTL file does not start the flow again underneath them.
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-round1 top-eco-route top-eco-final top-eco-incremental top-eco-sizing top-gds top-report top-image top-image-route \
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-round1 top-eco-route top-eco-final top-eco-incremental top-eco-sizing top-eco-slew top-gds top-report top-image top-image-route \
         top-floorplan-check top-floorplan-check-fails top-clean
 
 top-synth:
@@ -78,7 +78,8 @@ top-eco-final:
 top-eco-incremental:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_incremental.tcl RUN_LOG_NAME_STEM=5_6_eco_incremental \
 	  TOP_ECO_INCREMENTAL_INPUT=5_5_eco_final TOP_ECO_INCREMENTAL_OUTPUT=5_6_eco_incremental \
-	  TOP_ECO_INCREMENTAL_DRC_REPORT=$(TOP_ECO_REPORTS)/5_route_drc.rpt TOP_ECO_INCREMENTAL_BUFFERING=1
+	  TOP_ECO_INCREMENTAL_DRC_REPORT=$(TOP_ECO_REPORTS)/5_route_drc.rpt TOP_ECO_INCREMENTAL_BUFFERING=1 \
+	  TOP_ECO_INCREMENTAL_SLEW=buffer
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_final.tcl RUN_LOG_NAME_STEM=5_7_eco_final \
 	  TOP_ECO_FINAL_INPUT=5_6_eco_incremental TOP_ECO_FINAL_OUTPUT=5_7_eco_final
 	cp $(TOP_RESULTS)/5_7_eco_final.odb $(TOP_RESULTS)/5_route.odb
@@ -89,11 +90,22 @@ top-eco-sizing:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_incremental.tcl RUN_LOG_NAME_STEM=5_8_eco_sizing \
 	  TOP_ECO_INCREMENTAL_INPUT=5_7_eco_final TOP_ECO_INCREMENTAL_OUTPUT=5_8_eco_sizing \
 	  TOP_ECO_INCREMENTAL_DRC_REPORT=$(TOP_REPORTS)/5_6_eco_incremental_drc.rpt TOP_ECO_INCREMENTAL_BUFFERING=0 \
-	  TOP_ECO_RECONSTRAIN=1
+	  TOP_ECO_INCREMENTAL_SLEW=buffer TOP_ECO_RECONSTRAIN=1
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_final.tcl RUN_LOG_NAME_STEM=5_9_eco_final \
 	  TOP_ECO_FINAL_INPUT=5_8_eco_sizing TOP_ECO_FINAL_OUTPUT=5_9_eco_final TOP_ECO_RECONSTRAIN=1
 	cp $(TOP_RESULTS)/5_9_eco_final.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP_RESULTS)/5_9_eco_final.sdc $(TOP_RESULTS)/5_route.sdc
+
+# Round 4 sizes the drivers of the pins still over the slew limit, and setup as round 3 does.
+top-eco-slew:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_incremental.tcl RUN_LOG_NAME_STEM=5_10_eco_slew \
+	  TOP_ECO_INCREMENTAL_INPUT=5_9_eco_final TOP_ECO_INCREMENTAL_OUTPUT=5_10_eco_slew \
+	  TOP_ECO_INCREMENTAL_DRC_REPORT=$(TOP_REPORTS)/5_8_eco_sizing_drc.rpt TOP_ECO_INCREMENTAL_BUFFERING=0 \
+	  TOP_ECO_INCREMENTAL_SLEW=size TOP_ECO_RECONSTRAIN=1
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_final.tcl RUN_LOG_NAME_STEM=5_11_eco_final \
+	  TOP_ECO_FINAL_INPUT=5_10_eco_slew TOP_ECO_FINAL_OUTPUT=5_11_eco_final TOP_ECO_RECONSTRAIN=1
+	cp $(TOP_RESULTS)/5_11_eco_final.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_11_eco_final.sdc $(TOP_RESULTS)/5_route.sdc
 
 top-gds:
 	$(TOP_ORFS) do-finish do-gds

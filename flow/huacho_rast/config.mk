@@ -205,6 +205,10 @@ export TOP_ECO_FINAL_SLEW_PASSES = 2
 # Port budgets read again on each stage's extraction (top_eco_incremental.tcl, top_eco_final.tcl). top.mk sets it for
 # round 3, the first to run with it; rounds 1 and 2 keep the reference pins of the tree, as they ran for runs U and V.
 export TOP_ECO_RECONSTRAIN = 0
+# Rounds 2 to 4 of top_eco_incremental.tcl: whether setup repair may add buffers, and whether slew is repaired by
+# repair_design (buffer) or by sizing the drivers (size). top.mk sets both for each round.
+export TOP_ECO_INCREMENTAL_BUFFERING = 1
+export TOP_ECO_INCREMENTAL_SLEW = buffer
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_final.tcl

@@ -136,12 +136,81 @@ foreach net [$block getNets] {
   }
 }
 
+# SLEW
+# With TOP_ECO_INCREMENTAL_SLEW = size, the driver of each pin over the slew limit at the slow corner goes to the
+# smallest cell of its function and flavour with at least twice its drive, so that no net is added and each keeps its
+# extracted wire. The scan flops are barred from synthesis only, so they may be sized as well.
+proc eco_stronger { inst } {
+  set name [[$inst getMaster] getName]
+  if { ![regexp {^(.+?)x(\d*)(p\d+)?f?_ASAP7_75t_([A-Z]+)$} $name -> function whole fraction flavour] } { return "" }
+  set drive [expr { ($whole eq "" ? 0 : $whole) + ($fraction eq "" ? 0 : double("0.[string range $fraction 1 end]")) }]
+  set best ""
+  set best_drive 1e9
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set candidate [$master getName]
+      if { [string match {*xp*} $candidate] || [string match {*x1p*} $candidate] } { continue }
+      if { ![regexp {^(.+?)x(\d*)(p\d+)?f?_ASAP7_75t_([A-Z]+)$} $candidate -> other other_whole other_fraction other_flavour] } { continue }
+      if { $other ne $function || $other_flavour ne $flavour || $other_whole eq "" } { continue }
+      set other_drive [expr { $other_whole + ($other_fraction eq "" ? 0 : double("0.[string range $other_fraction 1 end]")) }]
+      if { $other_drive >= 2 * $drive && $other_drive < $best_drive } {
+        set best $master
+        set best_drive $other_drive
+      }
+    }
+  }
+  return $best
+}
+proc eco_slew_repair {} {
+  if { $::env(TOP_ECO_INCREMENTAL_SLEW) ne "size" } {
+    repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_SLEW_MARGIN) -verbose
+    return
+  }
+  set file $::env(RESULTS_DIR)/eco_slew.rpt
+  for { set pass 1 } { $pass <= 3 } { incr pass } {
+    report_check_types -max_slew -violators -scenes slow > $file
+    set stream [open $file]
+    set names {}
+    foreach line [split [read $stream] "\n"] {
+      if { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name] } { lappend names $name }
+    }
+    close $stream
+    file delete $file
+    set sized {}
+    foreach name [lsort -unique $names] {
+      set pin [get_pins -quiet $name]
+      if { $pin eq "" } { continue }
+      if { [get_property $pin direction] eq "output" } {
+        set drivers $pin
+      } else {
+        set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+      }
+      foreach driver $drivers {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        if { $inst eq "NULL" || [[$inst getMaster] isBlock] || $inst in $sized } { continue }
+        set net [[sta::sta_to_db_pin $driver] getNet]
+        if { $net eq "NULL" || [$net getSigType] eq "CLOCK" } { continue }
+        set stronger [eco_stronger $inst]
+        if { $stronger eq "" } {
+          utl::warn FLW 839 "No stronger cell for [$inst getName] ([[$inst getMaster] getName]) at $name."
+          continue
+        }
+        utl::info FLW 840 "Slew at $name: [$inst getName] from [[$inst getMaster] getName] to [$stronger getName]."
+        $inst swapMaster $stronger
+        lappend sized $inst
+      }
+    }
+    utl::info FLW 841 "Slew pass $pass: [llength $names] pins over the limit, [llength $sized] drivers sized."
+    if { [llength $sized] == 0 } { break }
+  }
+}
+
 # REPAIR
 remove_fillers
 global_route -start_incremental
 set_dont_touch [get_nets -quiet [lmap { net rule } $ruled { $net getName }]]
 eco_slack_report "Taps trimmed and ports buffered"
-repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_SLEW_MARGIN) -verbose
+eco_slew_repair
 # The repair stops with an error when it reaches its buffer limit (RSZ-0060); what it did stands, and the rest of
 # the stage goes on, with the limit's message in the log.
 # Without buffering, setup repair only sizes cells already routed, so every net keeps its extracted parasitics. Run
@@ -242,7 +311,7 @@ for { set round 1 } { $round <= $::env(TOP_ECO_SKEW_ROUNDS) } { incr round } {
 utl::info FLW 830 "$skewed registers clocked one delay cell later."
 
 # Setup and hold repair add and resize cells after the slew repair, so it runs once more.
-repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_SLEW_MARGIN) -verbose
+eco_slew_repair
 eco_slack_report "After the repair, on the extracted wires of unchanged nets"
 report_checks -path_delay max -group_path_count 5 -format end -scenes slow
 report_check_types -max_slew -max_capacitance -violators
