@@ -55,7 +55,8 @@ gds-walker:
 
 # The router's results repeat only at a fixed thread count, so each top stage runs at the count of the recorded run
 # (runs/runs.rst): run T placed, built its tree and routed globally on 8 threads and routed on 14; the ECO's first
-# round (run U) ran on 7 threads, its second (run V) and third (run W) on 14.
+# round (run U) ran on 7 threads, rounds 2 and 3 (runs V and W) on 14. Round 4 (top-eco-slew, run X) is left out:
+# its re-route took u_intake/tri_ready from +1.4 to -8.0 ps (runs/top_route_11.rst).
 TOP_ROUTE_JOBS ?= 14
 TOP_ECO_ROUND1_JOBS ?= 7
 gds-top: gds-walker

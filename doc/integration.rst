@@ -250,12 +250,12 @@ level  share  measured                                                run
 ====== ====== ======================================================= ========================
 walker 1.0%   passed in the walker's whole sign-off run; the figure   walker v20,
               is not recorded                                         ``runs/walker_route_2.rst``
-top    2.0%   0.90% on the worse rail (6.3 mV), both rails passed     run T,
-                                                                      ``runs/top_route_8.rst``
+top    2.0%   0.90% on the worse rail (6.3 mV), both rails passed     run W,
+                                                                      ``runs/top_route_11.rst``
 ====== ====== ======================================================= ========================
 
-Sign-off's power figure is 13.86 mW for walker v20 and 241.2 mW for
-the block of run T (``runs/top_route_8.rst``). At the top, sign-off counts each
+Sign-off's power figure is 13.86 mW for walker v20 and 241.3 mW for
+the block of run W (``runs/top_route_11.rst``). At the top, sign-off counts each
 walker copy with its own run's power.
 
 Clock
@@ -283,8 +283,12 @@ upper half, where fewer quad returns run down the spine beside them. The
 latest walker pin and the walker's own tree of up to 208.8 ps add up to
 about 601 ps at SS.
 
-The flat figures below are run R's, the latest flat check. Run R is an
-earlier top on walker v20, routed and extracted without its ECO.
+The final top is run W, run T's route carried through three ECO rounds
+(``runs/top_route_11.rst``). Its flat check puts the latest flop at
+602.1 ps at SS, ``u_intake/tri_ready``, which two useful-skew cells of the
+first round clock 26.3 ps later than its tap, and the block-wide skew at
+67.2 ps at SS and 58.0 ps at FF. The rows for runs R and T below are
+earlier tops on walker v20, routed and extracted without an ECO.
 
 .. list-table::
    :header-rows: 1
@@ -314,6 +318,14 @@ earlier top on walker v20, routed and extracted without its ECO.
      - 375.1 to 392.4 ps
      - finished route before the ECO, OpenRCX, top on the walker views
      - run T, ``runs/top_route_8.rst``
+   * - insertion, skew, flat (SS)
+     - 602.1 ps, 67.2 ps
+     - final top, OpenRCX
+     - run W, ``runs/top_route_11.rst``
+   * - insertion, skew, flat (FF)
+     - 446.1 ps, 58.0 ps
+     - final top, OpenRCX
+     - run W, ``runs/top_route_11.rst``
    * - insertion, skew, flat (SS)
      - 661.7 ps, 81.5 ps
      - route without the ECO, OpenRCX
@@ -535,24 +547,24 @@ What was checked
      - walker v20, ``check-util``
      - met
    * - block, sign-off run without drc
-     - routing, lvs, ir, equiv, rtl pass; slack, electrical, parasitics open
-     - run T, ``runs/top_route_8.rst``
+     - slack, lvs, ir, equiv, rtl pass; electrical (3 slew pins), parasitics open
+     - run W, ``runs/top_route_11.rst``
      - open
    * - block setup (SS), hold (FF)
-     - -74.6 ps, +6.6 ps
-     - run T, final top without the ECO
-     - setup open
+     - +1.4 ps, +10.2 ps, both modes
+     - run W, final top
+     - met
    * - block static drop
      - 0.90% worst rail, 6.3 mV (share 2.0%)
-     - run T
+     - run W
      - met
    * - block DRC, LVS
-     - DRC not run; LVS (metal and vias traced to every pin) passes
-     - run T
+     - DRC of run W's GDS not finished; LVS (metal and vias traced to every pin) passes
+     - run W
      - DRC open
    * - insertion, skew, flat (SS)
-     - 603.3 ps, 46.2 ps (limits 595, 100)
-     - run T, ``check-flat``
+     - 602.1 ps, 67.2 ps (limits 595, 100)
+     - run W, ``check-flat``
      - insertion missed
    * - scan shift, every chain
      - 10 chains intact, 28,058 cycles
@@ -581,17 +593,19 @@ What was checked
 
 Not checked yet:
 
-- The top's timing after an ECO that routes clean. The figures above are
-  of the top without the ECO (``runs/top_route_8.rst``); DRC of run T's
-  final GDS passes (no marker beyond the rules that stock blocks break, on
-  753 of 3,762 windows). Run U's first ECO round reaches -28.7 ps setup
-  with hold met but leaves one short (``runs/top_route_9.rst``).
+- Flat timing of run W on port paths. With the walkers as netlists the
+  port delays count from a reference register chosen over all flops, the
+  walkers' among them, 18.4 ps later at SS than the one that the views and
+  sign-off choose, so flat and views differ by up to 20.5 ps there
+  (``runs/views_flat_V.rst``); register-to-register paths agree.
+- Scan shift, reset, SLVT share, channels and the abutted joins were
+  checked on run T, not on run W's netlist.
 - The top's part of the hand-off as a whole. ``top_abstract.tcl`` now keeps
   each supply's pin shapes on the M9 mesh alone (the grid had given them
   316 shapes on M1 and on M2, 32 on M6 and 50 on M8 besides the 18 on M9,
   where rails and straps meet the die's edge); on run T's final database
   it writes the L and passes its own check, but ``make handoff`` has not
-  been run through since.
+  been run on run W.
 - The pin offsets on a placed top of the current walker (the table above
   comes from the pin script's rules).
 - The chip's connection to the M9 supply pins, and the drop from the

@@ -96,7 +96,8 @@ top-eco-sizing:
 	cp $(TOP_RESULTS)/5_9_eco_final.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP_RESULTS)/5_9_eco_final.sdc $(TOP_RESULTS)/5_route.sdc
 
-# Round 4 sizes the drivers of the pins still over the slew limit, and setup as round 3 does.
+# Round 4 sizes the drivers of the pins still over the slew limit, and setup as round 3 does. The build leaves it
+# out, since its re-route gave up more setup than the slew it cured (run X).
 top-eco-slew:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_incremental.tcl RUN_LOG_NAME_STEM=5_10_eco_slew \
 	  TOP_ECO_INCREMENTAL_INPUT=5_9_eco_final TOP_ECO_INCREMENTAL_OUTPUT=5_10_eco_slew \

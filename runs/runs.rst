@@ -88,6 +88,12 @@ top U       top     ECO 2, repair    +7.6      --        +10.1    --         -- 
 top V       top     ECO 2, route     -31.1     -0.13     +9.9     --         0      --      379.8 x 987.1    top_route_10.rst
 top V       top     ECO 2, swaps     -31.1     -0.03     +9.9     --         0      --      379.8 x 987.1    top_route_10.rst
 top V       top     sign-off         -31.1     -0.07     +9.9     --         0      --      379.8 x 987.1    top_route_10.rst
+top W       top     ECO 3, repair    -0.1      --        +10.3    --         --     --      379.8 x 987.1    top_route_11.rst
+top W       top     ECO 3, route     -30.4     -0.07     +10.2    --         0      --      379.8 x 987.1    top_route_11.rst
+top W       top     ECO 3, swaps     +1.4      0         +10.2    --         0      --      379.8 x 987.1    top_route_11.rst
+top W       top     sign-off         +1.4      0         +10.2    --         0      --      379.8 x 987.1    top_route_11.rst
+top X       top     ECO 4, route     -13.7     -0.02     +9.0     --         0      --      379.8 x 987.1    top_route_11.rst
+top X       top     ECO 4, swaps     -706.7    -0.71     +9.0     --         0      --      379.8 x 987.1    top_route_11.rst
 =========== ======= ================ ========= ========= ======== ========== ====== ======= ================ ===============
 
 GP is the global placer's final overflow, GR the global router's. The
@@ -158,4 +164,8 @@ incremental route stopped twice on pins without access points.
 Top V (``runs/top_route_10.rst``) is round 2 again, its whole top routed
 on the kept guides (commit 33534e0, 14 threads); its sign-off row is
 ``signoff run`` without drc, whose TNS counts ten endpoints.
+Tops W and X (``runs/top_route_11.rst``) are ECO rounds 3 and 4 on run V,
+sizing only, with the port budgets read again on each stage's extraction
+(commits acf34c7 and 8d5d74b, 14 threads). Run W is the final top; its
+sign-off row is ``signoff run`` without drc, with slack read again alone.
 

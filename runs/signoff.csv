@@ -1,18 +1,18 @@
 name,figure,value
 huacho_rast,bench_cycles,17366
 huacho_rast,bench_pixels_per_clock,60.85
-huacho_rast,cell_area_um2,8650.82
+huacho_rast,cell_area_um2,8655.68
 huacho_rast,core_area_um2,374533
 huacho_rast,die_area_um2,374944
 huacho_rast,excepted_endpoints,0
 huacho_rast,exceptions,2
-huacho_rast,hold_slack_ns,0.009911
+huacho_rast,hold_slack_ns,0.010205
 huacho_rast,period_ns,1
-huacho_rast,power_mw,241.275
-huacho_rast,setup_slack_ns,-0.03111
+huacho_rast,power_mw,241.281
+huacho_rast,setup_slack_ns,0.001382
 huacho_rast,synth_cells,31009
 huacho_rast,timed_endpoints,59507
-huacho_rast,wire_length_um,1.03201e+06
+huacho_rast,wire_length_um,1.03203e+06
 rast_walker,bench_half_screen_first_quad_cycles,137
 rast_walker,bench_latency_cycles,9
 rast_walker,cell_area_um2,7382.16

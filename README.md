@@ -8,9 +8,9 @@ each quad with a 32-bit sample mask on eight 144-bit ports, one per shader
 core. The top level (`huacho_rast`) holds the intake, setup, dispatch, the
 broadcast launch, the spine return and the port registers. It has no SRAMs.
 
-| routed walker v20 | top, run T routed, final database | top, run U's first ECO round, final database (not the flow's default) | top, run R placed (walkers blue, notch orange; run T's placement is the same) |
-|---|---|---|---|
-| ![Routed walker](doc/rast_walker_route.png) | ![Routed top level, run T](doc/huacho_rast_route.png) | ![Top level after run U's first ECO round](doc/huacho_rast_u_route.png) | ![Top level of run R after placement](doc/huacho_rast_r_place.png) |
+| routed walker v20 | top, run W, final database | top, run R placed (walkers blue, notch orange; run T's placement is the same) |
+|---|---|---|
+| ![Routed walker](doc/rast_walker_route.png) | ![Routed top level, run W](doc/huacho_rast_route.png) | ![Top level of run R after placement](doc/huacho_rast_r_place.png) |
 
 **Status.** Not signed off. The walker (v20, `runs/walker_route_2.rst`)
 is 115.6 x 112.3 um, 12,986 um2 against its goal of 13,300 um2, 57.77% of
@@ -20,28 +20,27 @@ SIGNOFF PASS (28 checks, `runs/rebuild.rst`). Its views agree with its
 extracted netlist within 7.6 ps at SS (`runs/walker_views.rst`).
 
 The top was rebuilt on it as run T (`runs/top_route_8.rst`, flow of
-commit b97b3b5). With the top's grid held 0.16 um off the walkers, its
-detailed route is the first to end at 0 violations (runs R and S: 92 and
-93 at the east walkers' quad pins). The final database is that route
-without the ECO: the ECO stage repaired setup to -27.7 ps, but its
-re-route, after the router stopped twice on pins without access points,
-left 890 violations. `signoff run` on the final top without drc (`--only
-function,logic,layout,timing,project,lvs`) passes 25 checks, routing,
-lvs, ir, equiv, rtl, clocks, sdc, gatesim, power and the goals among
-them, and leaves slack (setup -74.6 ps at SS, hold met), electrical
-(419 slew pins at SS) and parasitics (the 4,984 nets of abutted walker
-pins, which have no wire) open. `signoff run --only drc -j 8` on run T's
-GDS (71 min) passes: no marker beyond the rules that stock blocks break. On extraction
-the walker clock pins lie at 375.1 to 392.4 ps at SS: the lower half is
-13 ps late, because its trunk nets carry more capacitance than the
-estimate they were balanced on. Flat timing of the final top puts the
-latest flop at 603.3 ps at SS (a dispatch register in the foot) against
-the specification's 595 ps, with 46.2 ps of block-wide skew (limit
-100 ps). Every miss stands in
-`signoff/pending`. Figures come from the runs named in `runs/runs.rst` and
-the records beside them; those for run T are of commit 4c656b2 and the
-records that follow it, those for run U of the ECO stages of commit
-7b4e0e6 (the useful-skew bound of 9e2e6f0 came after its first round).
+commit b97b3b5), whose detailed route ends at 0 violations. The ECO then
+carries run T's route on in three rounds, each ending with
+threshold-voltage swaps that move no cell: round 1 repairs on the
+extraction and routes the whole top again (run U, `runs/top_route_9.rst`),
+round 2 repairs on that route's extraction and routes the whole top again
+on the kept guides (run V, `runs/top_route_10.rst`), and round 3 repairs
+setup by sizing alone, so that every net keeps its extraction, with the
+port budgets read again on the extraction as sign-off reads them (run W,
+`runs/top_route_11.rst`). Run W's route ends at 0 violations, and on its
+extraction the flow reads setup +1.4 ps at SS, hold +10.2 ps at FF and
+three pins over the slew limit. Its `signoff run` without drc passes 26
+checks, slack (setup +1.4 ps at SS, hold +10.2 ps at FF), routing and lvs
+among them, and leaves electrical (the three slew pins) and parasitics
+(the abutted walker joins, a `tool:` row) open; routing and slack were read
+again alone after the first run's routing check was killed for memory.
+drc of run W's GDS was still running when this was written. Flat timing
+of run W puts the latest flop at 602.1 ps at SS against the
+specification's 595 ps.
+Every miss stands in `signoff/pending`. Figures come from the runs named
+in `runs/runs.rst` and the records beside them; those for run V
+are of the flow of commit 33534e0 and those for run W of commit acf34c7.
 
 ## Targets and results
 
@@ -56,11 +55,11 @@ records that follow it, those for run U of the ECO stages of commit
 | SLVT share | at most 32% of cells | walker v20 20.0%; top 19.7% on run T's final database | `check-vt` on run T | met |
 | top placed setup at SS | within 5% of the period | -16.2 ps (run R, on views with derated checks); -1.2 ps (run Q) | `runs/top_route_7.rst`, `runs/top_place_5.rst` | met |
 | top global route overflow | none | 0 (run R after its tree, 15.58% usage; runs N, O, Q) | `runs/top_route_7.rst` | met |
-| top detailed route | 0 violations | run T: 0 after pass 4 (13,868, 1,299, 637, 11, 0); its ECO's re-route left 890, so the final top is without the ECO | `runs/top_route_8.rst` | met without the ECO |
+| top detailed route | 0 violations | run W, the ECO's third whole re-route on the kept guides: 0 after pass 4 (14,177, 1,473, 695, 7, 0); run T's first route 0 after pass 4 | `runs/top_route_11.rst` | met |
 | top cells | planned 32,000 | run R: 40,437 placed with scan, 50,650 after the tree (6,888 hold buffers) | top R, `runs/top_route_7.rst` | over |
-| clock insertion to any flop | 595 ps (plan: 560 ps flat, extracted) | run T final, flat: 603.3 ps at SS (`u_dispatch/mark[3]`), 441.0 ps at FF; walker pins 375.1 to 392.4 ps at SS, the lower half 13 ps late | `check-flat` on run T, `runs/top_route_8.rst` | missed |
-| block-wide skew | 100 ps (plan: 80 ps) | run T final, flat: 46.2 ps at SS, 33.1 ps at FF | `check-flat` on run T, `runs/top_route_8.rst` | met |
-| top hold | signoff `slack` | run T final (no ECO): hold met at FF (+6.6 ps); setup -74.6 ps at SS on 30 of 28,545 endpoints | `signoff run` on run T, `runs/top_route_8.rst` | setup open |
+| clock insertion to any flop | 595 ps (plan: 560 ps flat, extracted) | run W final, flat: 602.1 ps at SS (`u_intake/tri_ready`, behind run U's two useful-skew cells), 446.1 ps at FF; walker pins 375.1 to 392.4 ps at SS on run T's trunk | `check-flat` on run W, `runs/top_route_11.rst` | missed |
+| block-wide skew | 100 ps (plan: 80 ps) | run W final, flat: 67.2 ps at SS, 58.0 ps at FF | `check-flat` on run W | met |
+| top setup and hold | signoff `slack` | run W: setup +1.4 ps at SS, hold +10.2 ps at FF, both modes, every corner (slack's items pass; run T -74.6 ps) | `signoff run` on run W, `runs/top_route_11.rst` | met |
 | walker Liberty views against extraction | within 10 ps | 7.6 ps at SS, 4.0 at TT, 3.3 at FF on 3,176 port paths each, early and late, both sides under the top's derates | `make -f flow/flow.mk walker-views-check` on walker v20, `runs/walker_views.rst` | met |
 | mutants, default draw | 85% of 30, 70% of 20 | walker 30/30 and 20/20; top 29/30 and 19/20 | signoff `--only mutants` at 54e83d5 | met |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | signoff `--only coverage` at 54e83d5 | met |
@@ -68,8 +67,8 @@ records that follow it, those for run U of the ECO stages of commit
 | channels | at most 10 um | 2.16 um widest, columns abutted | `check-channels` on run T | met |
 | control outputs known after reset | own check (Icarus, four-state) | every control output known at both levels | `runs/checks.rst` | met |
 | stamp engine after the post-freeze change | own check | matches the frozen engine from reset, proven by k-induction | `make -f flow/checks.mk check-step-equiv` at bf9f030 | met |
-| whole `signoff run`, top | signoff | run T final, without drc: SIGNOFF PARTIAL, 25 checks passed (routing, lvs, ir, equiv, rtl among them); open: slack, electrical (419 slew pins at SS), parasitics (4,984 nets of abutted walker pins, `tool:` row, `check-joins` stands in); drc alone on run T's GDS: 0 markers beyond the stock rules | `signoff run signoff/huacho_rast.toml --only function,logic,layout,timing,project,lvs --record`, `runs/top_route_8.rst` | open |
-| flat timing across the hierarchy | own check | run T final (no ECO), func: every one of 86,191 flops clocked; insertion 603.3 ps at SS and setup -74.6 ps at SS fail; hold +6.6 ps at FF; views against flat off by 14.6 ps (hold into the walkers at FF) and 164.8 ps (shift setup into the walkers) | `check-flat` on run T, `runs/top_route_8.rst` | failing on run T |
+| whole `signoff run`, top | signoff | run W without drc: 24 checks passed (lvs, ir, equiv, rtl, clocks, sdc, gatesim, power, goals among them), routing and slack pass, read again alone; open: electrical (3 slew pins at SS, worst 0.371 ns), parasitics (4,984 nets of abutted walker pins, `tool:` row, `check-joins` stands in); drc alone on run W's GDS still running at this commit | `signoff run signoff/huacho_rast.toml --only function,logic,layout,timing,project,lvs --record`, `runs/top_route_11.rst` | open |
+| flat timing across the hierarchy | own check | run W final: every one of 86,191 flops clocked; register-to-register setup +1.4 ps at SS and hold +29.4 ps match the views; insertion 602.1 ps at SS fails, and setup -9.3 ps on `quad_ready[5]` fails because the flat scope takes the port delays' reference from a mean that includes the walkers' flops; views against flat off by more than 10 ps on port paths and on `scan_en` in shift (`runs/views_flat_V.rst`) | `check-flat` on run W | failing |
 
 Every miss of either level's sign-off runs stands in `signoff/pending` with
 its figure. The walker is over its planned cell count because the 47-bit
@@ -80,43 +79,38 @@ reach the fill goal (doc/design_review.rst, S3), so the block is about
 
 ## What is open
 
-Run T (`runs/top_route_8.rst`) is the latest top whose final database and
-GDS were signed off (without drc, then drc alone); its final database is
-the detailed route without an ECO. Run U (`runs/top_route_9.rst`) carries
-run T on through the two-round ECO of `flow/top.mk top-eco`; its figures
-below are from its stage logs, and it has not been through sign-off.
+Run W (`runs/top_route_11.rst`) is the final top: `make gds-top` builds
+it from run T's route through ECO rounds 1 to 3. Its whole `signoff run`
+without drc leaves electrical and parasitics open; drc ran alone on its
+GDS.
 
-- Setup at SS: run T -74.6 ps on 30 endpoints. Run U's first round (late
-  clock taps trimmed, port buffers, slew, setup and hold repair, useful
-  skew, a whole re-route in fresh sessions, then threshold-voltage swaps
-  on the route) was taken to GDS in its own folder and signed off without
-  drc: setup -28.7 ps on `u_intake/tri_ready` (80 endpoints), hold met,
-  port buffers pass, but one M2 short left by its route fails lvs
-  (`runs/top_route_9.rst`). Its second, incremental round repaired to
-  +7.6 ps setup and +10.1 ps hold before routing; its route stopped twice
-  on pins of untouched scan flops without an access point (DRT-1231),
-  and a third attempt was killed for memory, so it has no result.
-- Slew: 419 pins over 0.32 ns at SS on run T, 108 on run U's first
-  round (worst 0.496 ns).
+- Slew: 3 pins over 0.32 ns at SS on run W (worst `place24936/A`
+  0.371 ns), each behind a BUFx2 repeater that rounds 2 and 3 inserted.
+  A fourth round (`make -f flow/top.mk top-eco-slew`, run X) sized the
+  three repeaters and cleared them on its extraction, but its whole
+  re-route put `u_intake/tri_ready` at -8.0 ps, so the build ends with
+  round 3. A slew fix that keeps the rest of the route is the next step.
 - Parasitics (`tool:` row): the 4,984 nets between abutted walker pins
   (14 joins of 356 pins) carry no wire, as the specification's stacking
   asks, so the extraction writes nothing for them and sign-off counts them
   as nets without parasitics. `make -f flow/checks.mk check-joins` stands
-  in: every loaded net without a wire on run T is such a join (it fails
-  when one walker moves 0.27 um).
-- Clock insertion: flat timing of run T puts the latest flop at 603.3 ps
-  at SS (specification 595 ps, plan 560 ps), a dispatch register in the
-  foot. Run U's ECO takes delay cells off the foot's taps (to 573.9 and
-  581.6 ps on run T's extraction); flat timing of run U's first round
-  then puts the latest flop at 602.9 ps, `u_intake/tri_ready`, which that
-  round's useful skew had moved two cells later (the rule now stops at
-  588 ps), with skew 66.5 ps at SS and hold +1.2 ps at FF.
-  The walker pins lie at 375.1 to 392.4 ps at SS, the lower half 13 ps
-  late, because its trunk nets carry 15 to 60% more capacitance than the
-  single estimate the trunk was balanced on; three trunks (runs R, S, T)
-  missed the plan's 351 ps at the pins.
-- drc: run T's final GDS passes (0 markers beyond the stock rules, 753 of
-  3,762 windows); run U's GDS was not checked.
+  in (it fails when one walker moves 0.27 um); it was last run on run T.
+- Clock insertion: flat timing of run W puts the latest flop at 602.1 ps
+  at SS (specification 595 ps, plan 560 ps), `u_intake/tri_ready`, which
+  run U's two useful-skew cells moved 26.3 ps later. That path has +1.4 ps
+  of setup with them. The walker pins lie at 375.1 to 392.4 ps at SS on
+  run T's trunk; three trunks (runs R, S, T) missed the plan's 351 ps at
+  the pins.
+- Flat timing: register-to-register paths match the views, but with the
+  walkers as netlists the port delays count from a reference register
+  chosen over a mean that includes the walkers' flops, 18.4 ps later at
+  SS, so `quad_ready[5]`'s path reads -9.3 ps flat against +8.6 ps on the
+  views, and views and flat differ by up to 20.5 ps on port paths. In
+  shift mode the constraints hold the walkers' `scan_en`, and the view's
+  `scan_en` arc is set by the flops' SE pins (+213.5 ps on run V). A trial
+  fix in copies of the constraints and of the view writer brought every
+  comparison within 2.9 ps (`runs/views_flat_V.rst`); it has not landed,
+  since `walker-views-check` must first treat `scan_en` the same way.
 - The top's cell count (50,650 after the tree against 32,000 planned), of
   which about 6,900 are hold buffers, mostly on scan hops inside one leaf
   cluster (`runs/top_place_5.rst`).
@@ -124,9 +118,9 @@ below are from its stage logs, and it has not been through sign-off.
   18 of 20. Its six survivors were read and simulated side by side with
   the plain top, and each is argued equivalent (`runs/mutants_seed2.rst`).
   The arguments are not formal proofs.
-- The top's part of the hand-off: the abstract now keeps only the M9
-  supply shapes and passes its own check on run T's final database; `make
-  handoff` has not been run on a signed-off top.
+- The own checks on run W's netlist (scan shift, reset, SLVT share,
+  channels, joins) and `make handoff` were not run on run W; their last
+  figures are run T's.
 
 ## Building and testing
 
@@ -147,7 +141,10 @@ they serve only the top's synthesis.
 `signoff run` on each, and then the project's own checks with their
 bad-input cases, and `make handoff`. Stage times of walker v20 are in
 `runs/walker_route_2.rst` (about 80 minutes from synthesis to its views on
-eight threads). It has not been run end to end in one go, since the top's
+eight threads). The top's stages took about 40 minutes to its global
+route on eight threads and 41 minutes for its detailed route on 14. ECO
+round 1's re-route took 68 minutes on seven threads, and rounds 2 and 3
+took 40 and 46 minutes from start to end on 14. It has not been run end to end in one go, since the top's
 detailed route and its drc take hours.
 
 | target | what it does |
@@ -155,7 +152,7 @@ detailed route and its drc take hours.
 | `make ci` | the CI test command |
 | `make model` | the reference model's fill and latency figures |
 | `make gds-walker` | walker from synthesis to GDS and its views |
-| `make gds-top` | the top from synthesis to GDS on the walker's views |
+| `make gds-top` | the top from synthesis to GDS on the walker's views, with ECO rounds 1 to 3 |
 | `make signoff` | both levels to GDS, `signoff run` on each, own checks |
 | `make -f flow/checks.mk checks` | scan shift, reset, SLVT, utilization, channels, flat timing |
 | `make -f flow/checks.mk checks-fail` | each own check on its bad input |
