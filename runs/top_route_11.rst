@@ -117,22 +117,29 @@ memory beside flat timing and drc (exit -9), so both ran again alone
     PASS  routing      5 of 5 items passed, 1584 s
 
 drc ran alone on run W's GDS (``--only drc -j 8 --out
-build/signoff/drc_W``) had not finished when this record was written.
+build/signoff/drc_W``)::
+
+    PASS  drc          3 of 3 items passed, 4103 s
+            note: the deck ran on 753 of the die's 3762 windows; --seed draws others
+            note: 332749 markers lie in 17 rules that stock blocks break too, and are not judged
 
 Flat timing of run W (``scripts/flat_timing.py --jobs 1 --out
 build/checks/flat``, the script of ``check-flat``, one session at a time)
-gives, in the sessions finished when this record was written::
+ends with 9 failures::
 
-    ok   flat func slow: every one of 86191 flops has a clock arrival
     FAIL flat func slow: insertion 602.1 ps (limit 595) at u_intake/tri_ready$_DFF_P_/CLK
-    ok   flat func slow: skew 67.2 ps (limit 100), port[0].u_merge/lane_fifo[0].u_fifo/granted[1]$_SDFF_PN0_/CLK to u_intake/tri_ready$_DFF_P_/CLK
     FAIL flat func slow: worst setup slack -9.3 ps
-    ok   flat func slow: worst hold slack 29.4 ps
-    ok   flat func fast: worst setup slack 127.4 ps
-    ok   flat func fast: worst hold slack 10.2 ps
-    ok   flat shift slow: worst setup slack 1732.9 ps
+    FAIL flat shift slow: insertion 602.1 ps (limit 595) at u_intake/tri_ready$_DFF_P_/CLK
+    FAIL func slow top_setup: views 1.4 ps, flat -9.3 ps, difference +10.7 ps (limit 10)
+    FAIL func slow into_walkers_setup: views 120.8 ps, flat 97.6 ps, difference +23.2 ps (limit 10)
+    FAIL func fast top_setup: views 147.5 ps, flat 127.4 ps, difference +20.1 ps (limit 10)
+    FAIL shift slow top_setup: views 1717.6 ps, flat 1732.9 ps, difference -15.3 ps (limit 10)
+    FAIL shift slow into_walkers_setup: views 4620.8 ps, flat 4401.9 ps, difference +218.9 ps (limit 10)
+    FAIL shift fast top_setup: views 2102.9 ps, flat 2120.7 ps, difference -17.8 ps (limit 10)
 
-and the walker scope passes in both modes at both corners, as on run V.
+Every one of 86,191 flops is clocked, hold is +10.2 ps at FF flat, and the
+walker scope passes in both modes at both corners, as on run V. The six
+comparisons that fail are the two causes of ``runs/views_flat_V.rst``.
 
 =================================== ============ ============ ============
 figure                              run T        run V        run W
@@ -152,5 +159,8 @@ flat (``quad_ready[5]`` into ``port[5].u_merge/port_n[75]``, -9.3 ps flat,
 of ``runs/views_flat_V.rst``; register-to-register setup reads +1.4 ps in
 both scopes.
 
-Not run on run W: the own checks of scan shift, reset, SLVT share,
-channels and abutted joins, and ``make handoff``.
+On run W's final database ``check-vt`` passes (top 11,469 of 52,955
+cells SLVT, 21.7%), ``check-channels`` passes (2.16 um widest) and
+``check-joins`` passes (4,984 nets over 14 walker pairs, every loaded net
+without a wire). Not run on run W: scan shift and reset, and ``make
+handoff``.

@@ -35,7 +35,10 @@ checks, slack (setup +1.4 ps at SS, hold +10.2 ps at FF), routing and lvs
 among them, and leaves electrical (the three slew pins) and parasitics
 (the abutted walker joins, a `tool:` row) open; routing and slack were read
 again alone after the first run's routing check was killed for memory.
-drc of run W's GDS was still running when this was written. Flat timing
+`signoff run --only drc -j 8` on run W's GDS (68 min) passes: no marker
+beyond the rules that stock blocks break, on 753 of 3,762 windows. So
+every check of the top's sign-off now passes on run W except the two on
+the pending list, though across three runs rather than one. Flat timing
 of run W puts the latest flop at 602.1 ps at SS against the
 specification's 595 ps.
 Every miss stands in `signoff/pending`. Figures come from the runs named
@@ -52,7 +55,7 @@ are of the flow of commit 33534e0 and those for run W of commit acf34c7.
 | walker clock insertion, skew (SS) | 350 ps, 80 ps | 232.5 ps, 23.0 ps (52.8 ps with derates), with the func constraints' 29 ps clock driver | walker v20, `runs/walker_route_2.rst` | met |
 | walker cells | planned 52,000 | 56,798 synthesized, 63,737 final (with taps) | walker v20 | over the plan |
 | walker utilization | 58% on the final walker (57.5 to 58.5%) | 57.77% (`make -f flow/checks.mk check-util`) | walker v20 | met |
-| SLVT share | at most 32% of cells | walker v20 20.0%; top 19.7% on run T's final database | `check-vt` on run T | met |
+| SLVT share | at most 32% of cells | walker v20 20.0%; top 21.7% on run W's final database (19.7% on run T) | `check-vt` on run W | met |
 | top placed setup at SS | within 5% of the period | -16.2 ps (run R, on views with derated checks); -1.2 ps (run Q) | `runs/top_route_7.rst`, `runs/top_place_5.rst` | met |
 | top global route overflow | none | 0 (run R after its tree, 15.58% usage; runs N, O, Q) | `runs/top_route_7.rst` | met |
 | top detailed route | 0 violations | run W, the ECO's third whole re-route on the kept guides: 0 after pass 4 (14,177, 1,473, 695, 7, 0); run T's first route 0 after pass 4 | `runs/top_route_11.rst` | met |
@@ -64,10 +67,10 @@ are of the flow of commit 33534e0 and those for run W of commit acf34c7.
 | mutants, default draw | 85% of 30, 70% of 20 | walker 30/30 and 20/20; top 29/30 and 19/20 | signoff `--only mutants` at 54e83d5 | met |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | signoff `--only coverage` at 54e83d5 | met |
 | scan chains shift intact | own check | walker v20: 4 chains of 1,168 and 1,169 flops; top, run T's final netlists: 10 chains of 5,711 to 9,352 flops, 28,058 cycles | `check-scan-walker`, `check-scan-top` on run T | met |
-| channels | at most 10 um | 2.16 um widest, columns abutted | `check-channels` on run T | met |
+| channels | at most 10 um | 2.16 um widest, columns abutted | `check-channels` on run W | met |
 | control outputs known after reset | own check (Icarus, four-state) | every control output known at both levels | `runs/checks.rst` | met |
 | stamp engine after the post-freeze change | own check | matches the frozen engine from reset, proven by k-induction | `make -f flow/checks.mk check-step-equiv` at bf9f030 | met |
-| whole `signoff run`, top | signoff | run W without drc: 24 checks passed (lvs, ir, equiv, rtl, clocks, sdc, gatesim, power, goals among them), routing and slack pass, read again alone; open: electrical (3 slew pins at SS, worst 0.371 ns), parasitics (4,984 nets of abutted walker pins, `tool:` row, `check-joins` stands in); drc alone on run W's GDS still running at this commit | `signoff run signoff/huacho_rast.toml --only function,logic,layout,timing,project,lvs --record`, `runs/top_route_11.rst` | open |
+| whole `signoff run`, top | signoff | run W without drc: 24 checks passed (lvs, ir, equiv, rtl, clocks, sdc, gatesim, power, goals among them), routing and slack pass, read again alone; open: electrical (3 slew pins at SS, worst 0.371 ns), parasitics (4,984 nets of abutted walker pins, `tool:` row, `check-joins` stands in); drc alone on run W's GDS: 0 markers beyond the stock rules (753 of 3,762 windows) | `signoff run signoff/huacho_rast.toml --only function,logic,layout,timing,project,lvs --record`, `runs/top_route_11.rst` | open |
 | flat timing across the hierarchy | own check | run W final: every one of 86,191 flops clocked; register-to-register setup +1.4 ps at SS and hold +29.4 ps match the views; insertion 602.1 ps at SS fails, and setup -9.3 ps on `quad_ready[5]` fails because the flat scope takes the port delays' reference from a mean that includes the walkers' flops; views against flat off by more than 10 ps on port paths and on `scan_en` in shift (`runs/views_flat_V.rst`) | `check-flat` on run W | failing |
 
 Every miss of either level's sign-off runs stands in `signoff/pending` with
@@ -80,9 +83,9 @@ reach the fill goal (doc/design_review.rst, S3), so the block is about
 ## What is open
 
 Run W (`runs/top_route_11.rst`) is the final top: `make gds-top` builds
-it from run T's route through ECO rounds 1 to 3. Its whole `signoff run`
-without drc leaves electrical and parasitics open; drc ran alone on its
-GDS.
+it from run T's route through ECO rounds 1 to 3. Its `signoff run`
+without drc leaves electrical and parasitics open, and drc, run alone on
+its GDS, passes. It has not been through one whole `signoff run`.
 
 - Slew: 3 pins over 0.32 ns at SS on run W (worst `place24936/A`
   0.371 ns), each behind a BUFx2 repeater that rounds 2 and 3 inserted.
@@ -94,7 +97,8 @@ GDS.
   (14 joins of 356 pins) carry no wire, as the specification's stacking
   asks, so the extraction writes nothing for them and sign-off counts them
   as nets without parasitics. `make -f flow/checks.mk check-joins` stands
-  in (it fails when one walker moves 0.27 um); it was last run on run T.
+  in: on run W every one of the 4,984 loaded nets without a wire is such a
+  join (it fails when one walker moves 0.27 um).
 - Clock insertion: flat timing of run W puts the latest flop at 602.1 ps
   at SS (specification 595 ps, plan 560 ps), `u_intake/tri_ready`, which
   run U's two useful-skew cells moved 26.3 ps later. That path has +1.4 ps
@@ -118,9 +122,9 @@ GDS.
   18 of 20. Its six survivors were read and simulated side by side with
   the plain top, and each is argued equivalent (`runs/mutants_seed2.rst`).
   The arguments are not formal proofs.
-- The own checks on run W's netlist (scan shift, reset, SLVT share,
-  channels, joins) and `make handoff` were not run on run W; their last
-  figures are run T's.
+- Scan shift and reset were last checked on run T, and `make handoff` has
+  not been run on run W. On run W the SLVT share (21.7%), the channels
+  (2.16 um) and the joins pass.
 
 ## Building and testing
 
@@ -132,9 +136,9 @@ It checks the lock, runs both benches with coverage and mutants, runs the
 reference model's checks, takes the walker through global placement with
 its flow gate and floorplan check, synthesizes the top, and runs
 `signoff run --early` on each level.
-A clean-clone dry run of commit e4744e7 (later commits change records,
+A clean-clone dry run of commit da6ce04 (later commits change records,
 documents and the pending list only) with an empty HOME passed in 10 min
-45 s at a lowered priority. CI's walker views are not re-timed, since
+4 s at a lowered priority. CI's walker views are not re-timed, since
 they serve only the top's synthesis.
 
 `make -k signoff` builds both levels from the sources to GDS, runs
