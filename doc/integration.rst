@@ -604,9 +604,10 @@ Not checked yet:
 - The top's part of the hand-off as a whole. ``top_abstract.tcl`` now keeps
   each supply's pin shapes on the M9 mesh alone (the grid had given them
   316 shapes on M1 and on M2, 32 on M6 and 50 on M8 besides the 18 on M9,
-  where rails and straps meet the die's edge); on run T's final database
-  it writes the L and passes its own check, but ``make handoff`` has not
-  been run on run W.
+  where rails and straps meet the die's edge). ``make handoff`` on run
+  W's final database writes the L and passes its own check (15 layers
+  blocked over the arm and foot, the notch free); the files themselves
+  have not been read into a chip floorplan.
 - The pin offsets on a placed top of the current walker (the table above
   comes from the pin script's rules).
 - The chip's connection to the M9 supply pins, and the drop from the

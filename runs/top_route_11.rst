@@ -162,5 +162,6 @@ both scopes.
 On run W's final database ``check-vt`` passes (top 11,469 of 52,955
 cells SLVT, 21.7%), ``check-channels`` passes (2.16 um widest) and
 ``check-joins`` passes (4,984 nets over 14 walker pairs, every loaded net
-without a wire). Not run on run W: scan shift and reset, and ``make
-handoff``.
+without a wire). ``make handoff`` builds both levels' files from run W
+into ``build/handoff`` (the top's LEF check: 15 layers blocked over the
+arm and foot, notch free). Not run on run W: reset.

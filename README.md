@@ -122,9 +122,11 @@ its GDS, passes. It has not been through one whole `signoff run`.
   18 of 20. Its six survivors were read and simulated side by side with
   the plain top, and each is argued equivalent (`runs/mutants_seed2.rst`).
   The arguments are not formal proofs.
-- Scan shift and reset were last checked on run T, and `make handoff` has
-  not been run on run W. On run W the SLVT share (21.7%), the channels
-  (2.16 um) and the joins pass.
+- Reset was last checked on run T. On run W the SLVT share (21.7%), the
+  channels (2.16 um) and the joins pass, and `make handoff` builds both
+  levels' files from it into `build/handoff` (the top's LEF check passes:
+  15 layers blocked over the arm and foot, the notch free). The views in
+  it still carry the `scan_en` arc above.
 
 ## Building and testing
 
