@@ -47,37 +47,47 @@ model:
 # before it fails (make -k signoff), and make still ends non-zero on any failure.
 SIGNOFF_JOBS ?= 8
 
-.PHONY: gds-walker gds-top signoff-walker signoff-top signoff-checks handoff
-
-gds-walker:
-	$(MAKE) -j1 -f flow/flow.mk walker-place walker-cts walker-grt walker-route walker-eco walker-final walker-views \
-	  WALKER_CORES=$(SIGNOFF_JOBS)
-
-# The router's results repeat only at a fixed thread count, so each top stage runs at the count of the recorded run
-# (runs/runs.rst): run T placed, built its tree and routed globally on 8 threads and routed on 14; the ECO's first
-# round (run U) ran on 7 threads, rounds 2 and 3 (runs V and W) on 14. Round 4 (top-eco-slew, run X) is left out:
-# its re-route took u_intake/tri_ready from +1.4 to -8.0 ps (runs/top_route_11.rst).
+# Thread counts of the top's route and first ECO round (flow/stages.toml gives the reason).
 TOP_ROUTE_JOBS ?= 14
 TOP_ECO_ROUND1_JOBS ?= 7
+
+# Each stage is skipped when its stamp in build/stamps holds the key of its present inputs and its outputs exist
+# (flow/stages.toml), so a kept build folder resumes where its inputs changed.
+STAGES = $(PYTHON) -B flow/stages.py --set SIGNOFF_JOBS=$(SIGNOFF_JOBS) --set TOP_ROUTE_JOBS=$(TOP_ROUTE_JOBS) \
+  --set TOP_ECO_ROUND1_JOBS=$(TOP_ECO_ROUND1_JOBS)
+WALKER_STAGES = walker-synth walker-floorplan walker-place walker-cts walker-grt walker-route walker-eco walker-final \
+  walker-views
+TOP_STAGES = top-synth top-floorplan top-place top-cts top-grt top-route top-eco-round1 top-eco-incremental \
+  top-eco-sizing top-gds
+
+.PHONY: gds-walker gds-top signoff-walker signoff-top signoff-checks handoff stages adopt-stamps
+
+gds-walker:
+	$(STAGES) run $(WALKER_STAGES)
+
 gds-top: gds-walker
-	$(MAKE) -j1 -f flow/top.mk top-place top-cts top-grt TOP_CORES=$(SIGNOFF_JOBS)
-	$(MAKE) -j1 -f flow/top.mk top-route TOP_CORES=$(TOP_ROUTE_JOBS)
-	$(MAKE) -j1 -f flow/top.mk top-eco-round1 TOP_CORES=$(TOP_ECO_ROUND1_JOBS)
-	$(MAKE) -j1 -f flow/top.mk top-eco-incremental top-eco-sizing TOP_CORES=$(TOP_ROUTE_JOBS)
-	$(MAKE) -j1 -f flow/top.mk top-gds TOP_CORES=$(SIGNOFF_JOBS)
+	$(STAGES) run $(TOP_STAGES)
 
 signoff-walker: gds-walker
-	$(SIGNOFF) run signoff/rast_walker.toml -j $(SIGNOFF_JOBS)
+	$(STAGES) run signoff-walker
 
 signoff-top: gds-top
-	$(SIGNOFF) run signoff/huacho_rast.toml -j $(SIGNOFF_JOBS)
+	$(STAGES) run signoff-top
 
 signoff-checks: gds-top
-	$(MAKE) -j1 -f flow/flow.mk walker-views-check walker-views-fails walker-views-early-fails walker-check-fails walker-wire-fails walker-gate-fails
-	$(MAKE) -j1 -f flow/top.mk top-floorplan-check top-floorplan-check-fails
-	$(MAKE) -j1 -f flow/checks.mk checks checks-fail
+	$(STAGES) run walker-checks top-checks checks
 
 signoff: signoff-walker signoff-top signoff-checks handoff
+
+# STAMPS
+# Where the next make signoff would start, stage by stage.
+stages:
+	$(STAGES) status
+
+# Stamps for a build folder that the flow made without them, from the outputs that it holds. It is only valid when
+# the folder was built from exactly the inputs of this checkout, and it writes nothing when any output is missing.
+adopt-stamps:
+	$(STAGES) adopt $(WALKER_STAGES) $(TOP_STAGES)
 
 # HAND-OFF
 # Views, netlists, parasitics and constraints of both levels in build/handoff (HANDOFF_DIR), with their MANIFEST.
@@ -89,4 +99,4 @@ handoff:
 	$(MAKE) -j1 -f flow/handoff.mk handoff
 
 clean:
-	rm -rf build/flow build/signoff build/handoff
+	rm -rf build/flow build/signoff build/handoff build/stamps
