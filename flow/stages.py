@@ -272,6 +272,8 @@ class Stages:
         for later in [name] + self.later(name):
             if os.path.exists(self.stamp_path(later)):
                 os.remove(self.stamp_path(later))
+                if later != name:
+                    self.record(later, "cleared", f"{name} runs again")
         for path in self.outputs(stage):
             full = os.path.join(self.root, path)
             if os.path.isfile(full):
