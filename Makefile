@@ -60,7 +60,7 @@ WALKER_STAGES = walker-synth walker-floorplan walker-place walker-cts walker-grt
 TOP_STAGES = top-synth top-floorplan top-place top-cts top-grt top-route top-eco-round1 top-eco-incremental \
   top-eco-sizing top-gds
 
-.PHONY: gds-walker gds-top signoff-walker signoff-top signoff-checks handoff stages adopt-stamps
+.PHONY: gds-walker gds-top signoff-walker signoff-top signoff-checks handoff stages adopt-stamps stages-forged-fails
 
 gds-walker:
 	$(STAGES) run $(WALKER_STAGES)
@@ -89,6 +89,17 @@ stages:
 adopt-stamps:
 	$(STAGES) adopt $(WALKER_STAGES) $(TOP_STAGES)
 
+# A stamp whose key has been altered must not keep its stage. walker-synth must be current on the real stamps and be
+# named to run on a copy whose key is zeroed.
+stages-forged-fails:
+	$(STAGES) --current status walker-synth
+	rm -rf build/stamps_forged
+	cp -r build/stamps build/stamps_forged
+	sed -i 's/"key": "[0-9a-f]*"/"key": "0000000000000000000000000000000000000000000000000000000000000000"/' \
+	  build/stamps_forged/walker-synth
+	! $(STAGES) --stamps build/stamps_forged --current status walker-synth > build/stamps_forged/status.log
+	grep "stage walker-synth: will run: its stamp's key does not match the inputs it lists" build/stamps_forged/status.log
+
 # HAND-OFF
 # Views, netlists, parasitics and constraints of both levels in build/handoff (HANDOFF_DIR), with their MANIFEST.
 # Under make signoff it waits for both layouts; alone it takes what the flow folders hold.
@@ -99,4 +110,4 @@ handoff:
 	$(MAKE) -j1 -f flow/handoff.mk handoff
 
 clean:
-	rm -rf build/flow build/signoff build/handoff build/stamps
+	rm -rf build/flow build/signoff build/handoff build/stamps build/stamps_forged
