@@ -153,13 +153,55 @@ round 1's re-route took 68 minutes on seven threads, and rounds 2 and 3
 took 40 and 46 minutes from start to end on 14. It has not been run end to end in one go, since the top's
 detailed route and its drc take hours.
 
+### Resuming make signoff
+
+`make signoff` runs as a chain of stages, one session each: nine for the
+walker from synthesis to its views, ten for the top from synthesis to
+GDS, the two `signoff run`s and three groups of own checks. The commands,
+ORFS targets and thread counts are those of the flow before the stamps,
+and each stage's command, inputs and outputs are listed in
+`flow/stages.toml`. A stage's key is a SHA-256 over its command line with
+its thread count, the content of every file it reads (its RTL,
+constraints, configuration, hooks and make file, and the ORFS scripts and
+ASAP7 platform), the tool versions and the key of the stage before it.
+The stamp machinery (`flow/stages.py`, `flow/stages.toml`) and the top
+Makefile are left out of every key, and paths are taken from the
+checkout's root, so two checkouts of the same files give the same keys.
+
+When `build/stamps/STAGE` holds the present key and the stage's outputs
+exist, the stage is skipped with a line such as
+`stage walker-synth: inputs unchanged (key 1f12820291a5), kept`, and its
+outputs get the current time, so that ORFS does not rebuild them from the
+dates of a fresh checkout. Otherwise its outputs are deleted, the stamps
+of every later stage are removed, and the stage runs. Its stamp is written
+only when the command succeeds and its outputs are there. A sign-off
+stage is also rerun when its `report.json` is no longer the one that was
+stamped, since CI writes to the same folder. The hand-off is not stamped
+and runs every time, because its MANIFEST names the checkout's commit.
+Each decision is appended to `build/stamps/record.log`, and the record of
+a resumed run names its first stage that ran from there. `make stages`
+shows where the next run would start and why.
+
+A build folder made by the flow without stamps (up to commit 7fad7f8) is
+taken over with `make adopt-stamps`, which stamps every stage of both
+levels from the outputs it finds, and writes nothing when any output is
+missing. The keys come from the files of the checkout it runs in, so
+adoption is only valid from a checkout of exactly the inputs that the
+folder was built from. Adopt first and change the checkout afterwards,
+and the stages whose inputs changed will run again.
+`flow/stages.py --root DIR` reads the inputs of another checkout.
+`make stages-forged-fails` shows that a stamp with an altered key does not
+keep its stage.
+
 | target | what it does |
 |---|---|
 | `make ci` | the CI test command |
 | `make model` | the reference model's fill and latency figures |
 | `make gds-walker` | walker from synthesis to GDS and its views |
 | `make gds-top` | the top from synthesis to GDS on the walker's views, with ECO rounds 1 to 3 |
-| `make signoff` | both levels to GDS, `signoff run` on each, own checks |
+| `make signoff` | both levels to GDS, `signoff run` on each, own checks, resumed by the stage stamps |
+| `make stages` | where the next `make signoff` would start, stage by stage |
+| `make adopt-stamps` | stamps for a folder that the flow built without them, from the same inputs |
 | `make -f flow/checks.mk checks` | scan shift, reset, SLVT, utilization, channels, flat timing |
 | `make -f flow/checks.mk checks-fail` | each own check on its bad input |
 | `make handoff` | both levels' GDS, LEF, netlist, Liberty, SPEF and SDC in `build/handoff` |
