@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 import argparse
 import datetime
-import fnmatch
 import glob
 import hashlib
 import json
