@@ -31,6 +31,34 @@ set_load 4 [get_ports {tri_ready idle scan_out*}]
 
 set outside [at_mean_arrival clk]
 
+# FLAT TIMING REFERENCE
+# With every walker read as its netlist, as flat timing reads them, the mean also takes in the walkers' own flops,
+# and the reference register moves about 20 ps from where the flow and sign-off put it on the views. The reference
+# is then chosen again, as the top's own flop nearest the mean late arrival of the top's own flops. A walker read as
+# its view is no hierarchical instance, so this never runs in the flow or in sign-off.
+set walker_netlists [get_cells -quiet -filter "ref_name == rast_walker && is_hierarchical == 1" *]
+set reference [lsearch -exact $outside -reference_pin]
+if {[llength $walker_netlists] && $reference >= 0} {
+    set walker_names [dict create]
+    foreach walker $walker_netlists {
+        dict set walker_names [get_full_name $walker] 1
+    }
+    set_propagated_clock [get_clocks clk]
+    set top_arrivals {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {[dict exists $walker_names [lindex [split [get_full_name $pin] /] 0]]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e9} {
+            lappend top_arrivals [list $pin $arrival]
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $top_arrivals { lindex $entry 1 }]] / [llength $top_arrivals]}]
+    set nearest [lindex [lsort -real -index 1 [lmap entry $top_arrivals {
+        list [lindex $entry 0] [expr {abs([lindex $entry 1] - $mean)}]
+    }]] 0 0]
+    lset outside [expr {$reference + 1}] $nearest
+}
+
 # ALL PORTS
 set_input_delay {*}$outside -max 2000 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]

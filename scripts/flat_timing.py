@@ -68,6 +68,9 @@ def main():
                 print(f"FAIL {mode} {corner}: views and flat timing not compared, a session gave no figures")
                 failures += 1
                 continue
+            if flat.get("reference") is not None and views.get("reference") is not None:
+                print(f"note {mode} {corner} port reference: views {views['reference']:.1f} ps, "
+                      f"flat {flat['reference']:.1f} ps, difference {views['reference'] - flat['reference']:+.1f} ps")
             for name in COMPARED:
                 if flat.get(name) is None or views.get(name) is None:
                     print(f"FAIL {mode} {corner} {name}: no figure from "

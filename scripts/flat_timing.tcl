@@ -82,6 +82,13 @@ set ::clock_tree_built 1
 read_sdc [dict get $files sdc]
 set_propagated_clock [all_clocks]
 
+# PORT REFERENCE
+# The register that the SDC counts the port delays from, so that the views and flat sessions can be set side by side.
+if {[info exists ::outside] && [set at [lsearch -exact $::outside -reference_pin]] >= 0} {
+  set pin [lindex $::outside [expr {$at + 1}]]
+  puts [format "figure reference %.1f %s" [get_property $pin arrival_max_rise] [get_full_name $pin]]
+}
+
 # CLOCK INSERTION AND SKEW
 # Insertion is the late arrival of the rising edge at every flop's clock pin, and skew the spread of those arrivals.
 # Lockup latches and clock gates are left out, since they are no flops. Both modes are measured alike, and a flop
