@@ -9,11 +9,10 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 # scan_en is held high in shift mode, so every scan flop takes SI and the clock gates are open. The case value goes on
 # the flops' SE pins rather than on scan_en. With a constant 1 on an ICG's SE (or ENA) OpenSTA keeps only the cell's
 # fall-only conditional arc from CLK to GCLK, so no rising edge reaches the flops behind the gate. Each gate's SE is
-# left to scan_en and timed as a clock gating check. A walker read as its Liberty view stands for its own flops, so
-# its scan_en pin is held as well. The synthesized netlist has no scan flops yet.
+# left to scan_en and timed as a clock gating check. A walker's scan_en pin is left free too, because its view
+# carries only the walker's own gate check, found with the walker's flops held as here. The synthesized netlist has
+# no scan flops yet.
 set scan_enables [get_pins -quiet -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"]
-set walker_macros [get_cells -quiet -filter "ref_name == rast_walker && is_hierarchical == 0" *]
-set scan_enables [concat $scan_enables [get_pins -quiet -of_objects $walker_macros -filter "lib_pin_name == scan_en"]]
 if {[llength $scan_enables]} {
     set_case_analysis 1 $scan_enables
 }

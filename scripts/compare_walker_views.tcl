@@ -43,9 +43,9 @@ proc record {rows key slack} {
   if {![dict exists $table $key] || $slack < [dict get $table $key]} { dict set table $key $slack }
 }
 
-proc measure {file} {
-  set rows [dict create]
-  foreach port [all_inputs -no_clocks] {
+proc measure_inputs {rows_name ports} {
+  upvar $rows_name rows
+  foreach port $ports {
     set name [get_full_name $port]
     foreach edge {rise fall} {
       foreach delay {max min} {
@@ -58,6 +58,16 @@ proc measure {file} {
       }
     }
   }
+}
+
+proc measure {file} {
+  set rows [dict create]
+  set data_inputs {}
+  set scan_enable {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] eq "scan_en"} { set scan_enable $port } else { lappend data_inputs $port }
+  }
+  measure_inputs rows $data_inputs
   foreach port [all_outputs] {
     set name [get_full_name $port]
     foreach edge {rise fall} {
@@ -70,6 +80,15 @@ proc measure {file} {
       }
     }
   }
+
+  # scan_en is timed with the flops' SE pins held at 1, as the top's shift constraints hold them and as the view's
+  # checks were found, so that the netlist side leaves out the flops' SE checks that no mode times.
+  set scan_flops [get_pins -quiet -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"]
+  if {[llength $scan_flops]} {
+    set_case_analysis 1 $scan_flops
+  }
+  measure_inputs rows $scan_enable
+
   set handle [open $file w]
   dict for {key slack} $rows {
     puts $handle [format "%s %.3f" $key $slack]

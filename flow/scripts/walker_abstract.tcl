@@ -52,35 +52,64 @@ if {[info exists ::env(WALKER_VIEW_RETIME)] && $::env(WALKER_VIEW_RETIME) eq "0"
 # against the early clock for setup and early data against the late clock for hold, as flat timing sees them. The
 # data time is counted from the port, so the port's input delay drops out, and no CRPR enters, because no path into
 # the walker shares its tree with the top's end of that path.
+# Each check is timed at several transitions on the pin and written as a table over them, since the top delivers
+# slews of 45 ps and more where write_timing_model takes an ideal edge.
+set transitions {5 25 50 100}
 set checks [dict create]
-foreach object [all_inputs -no_clocks] {
-  set port [get_full_name $object]
-  foreach transition {rise fall} {
-    foreach delay {max min} {
-      foreach path [find_timing_paths -${transition}_from $object -path_delay $delay -group_path_count 100000 \
-          -endpoint_path_count 1] {
-        if {![$path is_check]} continue
-        set start {}
-        foreach point [get_property $path points] {
-          if {[get_full_name [get_property $point pin]] eq $port} { set start [get_property $point arrival] }
+proc time_checks {ports transition} {
+  global checks
+  foreach object $ports {
+    set port [get_full_name $object]
+    foreach edge {rise fall} {
+      foreach delay {max min} {
+        foreach path [find_timing_paths -${edge}_from $object -path_delay $delay -group_path_count 100000 \
+            -endpoint_path_count 1] {
+          if {![$path is_check]} continue
+          set start {}
+          foreach point [get_property $path points] {
+            if {[get_full_name [get_property $point pin]] eq $port} { set start [get_property $point arrival] }
+          }
+          if {$start eq ""} {
+            error "$port: a path to [get_full_name [get_property $path endpoint]] does not pass the port"
+          }
+          set data [expr {[sta::time_sta_ui [$path data_arrival_time]] - $start}]
+          set latency [sta::time_sta_ui [$path target_clk_delay]]
+          set check [sta::time_sta_ui [$path margin]]
+          set clock_edge [expr {[[$path target_clk_edge] transition] eq "^" ? "rising" : "falling"}]
+          if {$delay eq "max"} {
+            set key [list $port setup_$clock_edge ${edge}_constraint $transition]
+            set margin [expr {$data - $latency + $check}]
+          } else {
+            set key [list $port hold_$clock_edge ${edge}_constraint $transition]
+            set margin [expr {$latency - $data + $check}]
+          }
+          if {![dict exists $checks {*}$key] || $margin > [dict get $checks {*}$key]} { dict set checks {*}$key $margin }
         }
-        if {$start eq ""} { error "$port: a path to [get_full_name [get_property $path endpoint]] does not pass the port" }
-        set data [expr {[sta::time_sta_ui [$path data_arrival_time]] - $start}]
-        set latency [sta::time_sta_ui [$path target_clk_delay]]
-        set check [sta::time_sta_ui [$path margin]]
-        set edge [expr {[[$path target_clk_edge] transition] eq "^" ? "rising" : "falling"}]
-        if {$delay eq "max"} {
-          set key [list $port setup_$edge ${transition}_constraint]
-          set margin [expr {$data - $latency + $check}]
-        } else {
-          set key [list $port hold_$edge ${transition}_constraint]
-          set margin [expr {$latency - $data + $check}]
-        }
-        if {![dict exists $checks {*}$key] || $margin > [dict get $checks {*}$key]} { dict set checks {*}$key $margin }
       }
     }
   }
 }
+
+set data_inputs {}
+set scan_enable {}
+foreach object [all_inputs -no_clocks] {
+  if {[get_full_name $object] eq "scan_en"} { set scan_enable $object } else { lappend data_inputs $object }
+}
+foreach transition $transitions {
+  set_input_transition $transition [all_inputs -no_clocks]
+  time_checks $data_inputs $transition
+}
+
+# scan_en is timed with every flop's SE held at 1, as the top's shift constraints hold them, so its checks are those
+# of the clock gate alone. No mode times the flops' SE pins, and the top leaves the walker's scan_en pin free in shift.
+set scan_flops [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"]
+set_case_analysis 1 $scan_flops
+foreach transition $transitions {
+  set_input_transition $transition [all_inputs -no_clocks]
+  time_checks $scan_enable $transition
+}
+unset_case_analysis $scan_flops
+set_input_transition 0 [all_inputs -no_clocks]
 
 set handle [open $view]
 set lines [split [string trimright [read $handle]] "\n"]
@@ -98,18 +127,30 @@ foreach line $lines {
     set type {}
     set table {}
   }
+  if {[regexp {^\s*cell \(} $line]} {
+    lappend text "  lu_table_template(check_transition) \{" "    variable_1 : constrained_pin_transition;" \
+      "    index_1(\"[join [lmap value $transitions { format %.5f $value }] {, }]\");" "  \}" ""
+  }
+  if {[regexp {^(\s*)(rise|fall)_constraint\(scalar\) \{$} $line -> indent] && [regexp {^(setup|hold)_} $type]} {
+    lappend text "$indent$table\(check_transition\) \{"
+    set line "$indent  index_1(\"[join [lmap value $transitions { format %.5f $value }] {, }]\");"
+  }
   if {[regexp {^(\s*values\(")[^"]*("\);)$} $line -> head tail] && [regexp {^(setup|hold)_} $type]} {
     if {![dict exists $checks $port $type $table]} {
       error "$port has a $type $table arc that no derated path reaches"
     }
-    set line $head[format %.5f [dict get $checks $port $type $table]]$tail
+    set margins [dict get $checks $port $type $table]
+    if {[dict size $margins] != [llength $transitions]} {
+      error "$port has $type $table times at [dict size $margins] of [llength $transitions] transitions"
+    }
+    set line $head[join [lmap transition $transitions { format %.5f [dict get $margins $transition] }] ,]$tail
     dict set written $port $type $table 1
   }
   lappend text $line
 }
 dict for {port types} $checks {
   dict for {type tables} $types {
-    dict for {table margin} $tables {
+    dict for {table margins} $tables {
       if {![dict exists $written $port $type $table]} { error "$port: derated $type $table found, but no such arc" }
     }
   }
@@ -117,7 +158,7 @@ dict for {port types} $checks {
 set handle [open $view w]
 puts $handle [join $text "\n"]
 close $handle
-puts "$view: [dict size $written] input pins with setup and hold arcs timed under the derates"
+puts "$view: [dict size $written] input pins with setup and hold arcs timed under the derates at $transitions ps"
 
 # CLOCK-TO-OUTPUT TABLES
 # write_timing_model builds each clock-to-output table from the latest arrival at the port and the load table of the
@@ -130,8 +171,12 @@ set lines [split [string trimright [read $handle]] "\n"]
 close $handle
 set axes [dict create]
 set port {}
+set type {}
 foreach line $lines {
   regexp {^\s*pin\("(.+)"\) \{$} $line -> port
+  if {[regexp {^\s*timing\(\) \{$} $line]} { set type {} }
+  regexp {^\s*timing_type : (\w+);$} $line -> type
+  if {![regexp {^(rising|falling)_edge$} $type]} continue
   if {$port eq "" || ![regexp {^\s*index_1\("([^"]*)"\);$} $line -> values]} continue
   set axis [lmap value [split $values ,] { string trim $value }]
   if {[dict exists $axes $port] && [dict get $axes $port] ne $axis} {
