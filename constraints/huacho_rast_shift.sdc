@@ -33,8 +33,9 @@ set outside [at_mean_arrival clk]
 # FLAT TIMING REFERENCE
 # With every walker read as its netlist, as flat timing reads them, the mean also takes in the walkers' own flops,
 # and the reference register moves about 20 ps from where the flow and sign-off put it on the views. The reference
-# is then chosen again, as the top's own flop nearest the mean late arrival of the top's own flops. A walker read as
-# its view is no hierarchical instance, so this never runs in the flow or in sign-off.
+# is then chosen again among the top's own flops, nearest their mean, with each flop at the midpoint of its early and
+# late rising arrival as mean_clock_arrival counts it. A walker read as its view is no hierarchical instance, so this
+# never runs in the flow or in sign-off.
 set walker_netlists [get_cells -quiet -filter "ref_name == rast_walker && is_hierarchical == 1" *]
 set reference [lsearch -exact $outside -reference_pin]
 if {[llength $walker_netlists] && $reference >= 0} {
@@ -46,9 +47,11 @@ if {[llength $walker_netlists] && $reference >= 0} {
     set top_arrivals {}
     foreach pin [all_registers -edge_triggered -clock_pins] {
         if {[dict exists $walker_names [lindex [split [get_full_name $pin] /] 0]]} continue
-        set arrival [get_property $pin arrival_max_rise]
-        if {[string is double -strict $arrival] && abs($arrival) < 1e9} {
-            lappend top_arrivals [list $pin $arrival]
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {![string is double -strict $late] || ![string is double -strict $early]} continue
+        if {abs($late) < 1e9 && abs($early) < 1e9} {
+            lappend top_arrivals [list $pin [expr {($late + $early) / 2.0}]]
         }
     }
     set mean [expr {[tcl::mathop::+ {*}[lmap entry $top_arrivals { lindex $entry 1 }]] / [llength $top_arrivals]}]

@@ -83,7 +83,9 @@ proc time_checks {ports transition} {
             set key [list $port hold_$clock_edge ${edge}_constraint $transition]
             set margin [expr {$latency - $data + $check}]
           }
-          if {![dict exists $checks {*}$key] || $margin > [dict get $checks {*}$key]} { dict set checks {*}$key $margin }
+          if {![dict exists $checks {*}$key] || $margin > [dict get $checks {*}$key]} {
+            dict set checks {*}$key $margin
+          }
         }
       }
     }
