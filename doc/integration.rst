@@ -452,9 +452,11 @@ the column chains keep their lengths. The top's own chains have not been
 traced on a top of v20.
 
 Shift runs at 100 MHz with ``scan_en`` high, every port at 2.0 ns. The
-shift SDC holds the flip-flops' SE pins at 1 (and a walker's ``scan_en``
-pin where the walker is read as its view) and leaves ``scan_en`` itself to
-the clock gates, where it is timed as a clock gating check. The func SDC
+shift SDC holds the flip-flops' SE pins at 1 and leaves ``scan_en`` itself
+to the clock gates, where it is timed as a clock gating check. A walker's
+``scan_en`` pin is left free as well. Its checks in the view are those of
+the walker's own clock gate, found with the walker's flip-flops held in
+the same way, so the view and a flat walker time the same path. The func SDC
 holds ``scan_en`` at 0. A change of ``scan_en`` at the flip-flops is
 therefore timed by neither mode. The layout is repaired for a ``scan_en``
 that changes within 400 ps after an edge and is used ten 1.0 ns cycles
@@ -499,6 +501,14 @@ source latency and no input drivers.
   derates add 12.3 to 33.9 ps to the setup checks and 12.5 to 17.3 ps to
   the hold checks at SS, and 7.8 to 19.3 ps and 8.0 to 10.3 ps at FF
   (``runs/walker_views.rst``).
+- Each setup and hold check is a table over the transition at the pin
+  (5, 25, 50 and 100 ps), timed again at each of them, since the writer
+  takes an ideal edge. At the 30 ps that a ``BUFx4_ASAP7_75t_R``
+  delivers, setup into the walker reads 3.9 to 10.2 ps less slack at SS
+  than with the scalar checks, and hold 3.6 to 9.3 ps more. The
+  ``scan_en`` checks are timed with the
+  walker's flip-flops' SE pins held at 1, so they are the clock gate's
+  alone (``runs/walker_views_2.rst``).
 
 An integrator who times the block hierarchically reads the top's netlist
 and SPEF with the walker views and applies the chip's own derates with
@@ -509,11 +519,12 @@ walkers must be taken from flat timing: the top's netlist and SPEF with
 each walker's netlist and SPEF read under its instance path
 (``read_spef -path``), as ``scripts/flat_timing.tcl`` does.
 
-On the routed walker v20 the views agree with its extracted netlist within
-7.6 ps at SS, 4.0 ps at TT and 3.3 ps at FF on 3,176 port paths, early and
-late, with both sides timed under the derates of the top's func
-constraints (``walker-views-check``, ``runs/walker_views.rst``), against
-the 10 ps of the specification. On run R, the first top on these views,
+On the routed walker v20 of the current rebuild the views agree with its
+extracted netlist within 7.7 ps at SS, 3.8 ps at TT and 1.6 ps at FF on
+3,176 port paths, early and late, with both sides timed under the derates
+of the top's func constraints and ``scan_en`` timed with the flip-flops
+held (``walker-views-check``, ``runs/walker_views_2.rst``), against the
+10 ps of the specification. On run R, the first top on these views,
 views and flat timing agreed within 6.6 ps on paths into the walkers in
 every mode. The top's own worst setup at FF read 24.8 ps worse on the
 views than flat, on ``quad_ready[5]`` into a register of port 5, which has
@@ -535,8 +546,8 @@ What was checked
      - walker v20, ``runs/walker_route_2.rst``, ``runs/top_route_8.rst``
      - met
    * - walker views against extraction
-     - 7.6, 4.0 and 3.3 ps at SS, TT and FF, under the derates (limit 10)
-     - walker v20, ``runs/walker_views.rst``
+     - 7.7, 3.8 and 1.6 ps at SS, TT and FF, under the derates (limit 10)
+     - walker v20, ``runs/walker_views_2.rst``
      - met
    * - walker clock insertion, skew (SS)
      - 232.5 ps, 23.0 ps (limits 350, 80)
@@ -597,7 +608,11 @@ Not checked yet:
   port delays count from a reference register chosen over all flops, the
   walkers' among them, 18.4 ps later at SS than the one that the views and
   sign-off choose, so flat and views differ by up to 20.5 ps there
-  (``runs/views_flat_V.rst``); register-to-register paths agree.
+  (``runs/views_flat_V.rst``); register-to-register paths agree. The
+  constraints now take the flat reference among the top's own flops. On
+  the clock tree database of the current rebuild it lies within 0.5 ps of
+  the views' reference at SS (``runs/walker_views_2.rst``), but flat
+  timing has not been run on a routed top with it.
 - Scan shift and reset were checked on run T, not on run W's netlist.
   SLVT share (21.7%), channels (2.16 um) and the abutted joins pass on
   run W.
@@ -612,6 +627,10 @@ Not checked yet:
   comes from the pin script's rules).
 - The chip's connection to the M9 supply pins, and the drop from the
   chip's grid to them.
-- The slews at the walker's pins on the views. The views are timed with
-  no drivers, so their checks are scalars and their clock-to-output arcs
-  do not follow the slew at ``clk`` (``runs/walker_views.rst``).
+- The slew at the walker's ``clk`` pin on the views. The check arcs
+  follow the slew at their own pin, but neither they nor the
+  clock-to-output arcs follow the slew at ``clk``. With a
+  ``BUFx4_ASAP7_75t_R`` on ``clk`` (57 ps at SS) the views read up to
+  7.7 ps apart from the netlist at SS, and within 1.9 ps with an ideal
+  edge on ``clk`` (``runs/walker_views_2.rst``). The slew that the top's
+  tree delivers at the walker pins has not been measured.

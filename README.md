@@ -17,7 +17,7 @@ is 115.6 x 112.3 um, 12,986 um2 against its goal of 13,300 um2, 57.77% of
 its core on the final layout. It was rebuilt from the committed files on a
 new machine with identical figures, and its whole `signoff run` ends
 SIGNOFF PASS (28 checks, `runs/rebuild.rst`). Its views agree with its
-extracted netlist within 7.6 ps at SS (`runs/walker_views.rst`).
+extracted netlist within 7.7 ps at SS (`runs/walker_views_2.rst`).
 
 The top was rebuilt on it as run T (`runs/top_route_8.rst`, flow of
 commit b97b3b5), whose detailed route ends at 0 violations. The ECO then
@@ -63,7 +63,7 @@ are of the flow of commit 33534e0 and those for run W of commit acf34c7.
 | clock insertion to any flop | 595 ps (plan: 560 ps flat, extracted) | run W final, flat: 602.1 ps at SS (`u_intake/tri_ready`, behind run U's two useful-skew cells), 446.1 ps at FF; walker pins 375.1 to 392.4 ps at SS on run T's trunk | `check-flat` on run W, `runs/top_route_11.rst` | missed |
 | block-wide skew | 100 ps (plan: 80 ps) | run W final, flat: 67.2 ps at SS, 58.0 ps at FF | `check-flat` on run W | met |
 | top setup and hold | signoff `slack` | run W: setup +1.4 ps at SS, hold +10.2 ps at FF, both modes, every corner (slack's items pass; run T -74.6 ps) | `signoff run` on run W, `runs/top_route_11.rst` | met |
-| walker Liberty views against extraction | within 10 ps | 7.6 ps at SS, 4.0 at TT, 3.3 at FF on 3,176 port paths each, early and late, both sides under the top's derates | `make -f flow/flow.mk walker-views-check` on walker v20, `runs/walker_views.rst` | met |
+| walker Liberty views against extraction | within 10 ps | 7.7 ps at SS, 3.8 at TT, 1.6 at FF on 3,176 port paths each, early and late, both sides under the top's derates | `make -f flow/flow.mk walker-views-check` on walker v20, `runs/walker_views_2.rst` | met |
 | mutants, default draw | 85% of 30, 70% of 20 | walker 30/30 and 20/20; top 29/30 and 19/20 | signoff `--only mutants` at 54e83d5 | met |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | signoff `--only coverage` at 54e83d5 | met |
 | scan chains shift intact | own check | walker v20: 4 chains of 1,168 and 1,169 flops; top, run T's final netlists: 10 chains of 5,711 to 9,352 flops, 28,058 cycles | `check-scan-walker`, `check-scan-top` on run T | met |
@@ -111,10 +111,12 @@ its GDS, passes. It has not been through one whole `signoff run`.
   SS, so `quad_ready[5]`'s path reads -9.3 ps flat against +8.6 ps on the
   views, and views and flat differ by up to 20.5 ps on port paths. In
   shift mode the constraints hold the walkers' `scan_en`, and the view's
-  `scan_en` arc is set by the flops' SE pins (+213.5 ps on run V). A trial
-  fix in copies of the constraints and of the view writer brought every
-  comparison within 2.9 ps (`runs/views_flat_V.rst`); it has not landed,
-  since `walker-views-check` must first treat `scan_en` the same way.
+  `scan_en` arc is set by the flops' SE pins (+213.5 ps on run V)
+  (`runs/views_flat_V.rst`). Both fixes have now landed: the flat scope
+  takes its reference among the top's own flops, and the views carry the
+  clock gate's `scan_en` checks as tables over the pin's transition, which
+  `walker-views-check` times the same way (`runs/walker_views_2.rst`).
+  Flat timing has not been run on a routed top with them.
 - The top's cell count (50,650 after the tree against 32,000 planned), of
   which about 6,900 are hold buffers, mostly on scan hops inside one leaf
   cluster (`runs/top_place_5.rst`).
