@@ -49,7 +49,7 @@ SIGNOFF_JOBS ?= 8
 
 # Thread counts of the top's route and first ECO round (flow/stages.toml gives the reason).
 TOP_ROUTE_JOBS ?= 14
-TOP_ECO_ROUND1_JOBS ?= 7
+TOP_ECO_ROUND1_JOBS ?= 14
 
 # Each stage is skipped when its stamp in build/stamps holds the key of its present inputs and its outputs exist
 # (flow/stages.toml), so a kept build folder resumes where its inputs changed.
