@@ -74,9 +74,9 @@ if [ -z "$$parts" ]; then echo "handoff: nothing in $(HANDOFF_DIR) to list" >&2;
 } > MANIFEST.part && mv MANIFEST.part MANIFEST && cat MANIFEST
 endef
 
-.PHONY: handoff handoff-walker handoff-top handoff-manifest pin-table
+.PHONY: handoff handoff-walker handoff-top handoff-manifest pin-table port-slack port-slack-fails
 
-handoff: handoff-walker handoff-top
+handoff: handoff-walker handoff-top port-slack
 	@$(handoff_manifest)
 
 handoff-manifest:
@@ -116,6 +116,37 @@ handoff-top:
 	  rm -rf $(HANDOFF_DIR)/huacho_rast; \
 	  echo "handoff: top abstract failed, see $(HANDOFF_LOGS)/huacho_rast_abstract.log" >&2; exit 1; \
 	fi
+
+# PORT SLACK
+# The worst path of each port group on the final top, with the walkers as their views, setup at SS and hold at FF in
+# both modes, for the integration notes. Every session must end with its own count of failures.
+PORT_SLACK_DIR = $(HANDOFF_DIR)/huacho_rast/port_slack
+
+port-slack:
+	@mkdir -p $(PORT_SLACK_DIR) $(HANDOFF_LOGS); \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    PORT_MODE=$$mode PORT_CORNER=$$corner PORT_TOP_RESULTS=$(TOP_FINAL) PORT_WALKER_VIEWS=$(WALKER_VIEWS) \
+	      sta -no_init -no_splash -exit $(HANDOFF_ROOT)/scripts/port_slack.tcl \
+	      > $(HANDOFF_LOGS)/port_slack_$${mode}_$$corner.log 2>&1; \
+	    status=$$?; \
+	    grep -q "^port slack $$mode $$corner: 0 failures" $(HANDOFF_LOGS)/port_slack_$${mode}_$$corner.log || status=1; \
+	    sed -n '/^group /,/^port slack /p' $(HANDOFF_LOGS)/port_slack_$${mode}_$$corner.log \
+	      > $(PORT_SLACK_DIR)/$${mode}_$$corner.txt; \
+	    cat $(PORT_SLACK_DIR)/$${mode}_$$corner.txt; \
+	    if [ $$status != 0 ]; then \
+	      echo "handoff: port slack $$mode $$corner failed, see $(HANDOFF_LOGS)/port_slack_$${mode}_$$corner.log" >&2; \
+	      exit 1; \
+	    fi; \
+	  done; \
+	done
+
+# Read without its extraction, the top must stop and name the missing file.
+port-slack-fails:
+	@mkdir -p $(HANDOFF_LOGS)
+	! PORT_TOP_RESULTS=$(TOP_FINAL) PORT_WALKER_VIEWS=$(WALKER_VIEWS) PORT_TOP_SPEF=$(HANDOFF_LOGS)/missing.spef \
+	  sta -no_init -no_splash -exit $(HANDOFF_ROOT)/scripts/port_slack.tcl > $(HANDOFF_LOGS)/port_slack_missing.log 2>&1
+	grep 'FAIL input .*missing.spef is missing or empty' $(HANDOFF_LOGS)/port_slack_missing.log
 
 # PIN TABLE
 # The table of the top's pins in doc/integration.rst, from the top's latest database with placed pins, or, before
