@@ -94,6 +94,15 @@ top W       top     ECO 3, swaps     +1.4      0         +10.2    --         0  
 top W       top     sign-off         +1.4      0         +10.2    --         0      --      379.8 x 987.1    top_route_11.rst
 top X       top     ECO 4, route     -13.7     -0.02     +9.0     --         0      --      379.8 x 987.1    top_route_11.rst
 top X       top     ECO 4, swaps     -706.7    -0.71     +9.0     --         0      --      379.8 x 987.1    top_route_11.rst
+top Y       top     detailed place   -16.2     --        --       --         --     --      379.8 x 987.1    top_route_12.rst
+top Y       top     global route     -19.9     --        +15.0    0 (GR)     --     --      379.8 x 987.1    top_route_12.rst
+top Y       top     detailed route   -74.6     -0.84     +6.6     --         0      --      379.8 x 987.1    top_route_12.rst
+top Y       top     ECO 1, repair    -11.7     --        +10.0    --         --     --      379.8 x 987.1    top_route_12.rst
+top Y       top     ECO 1, route     -98.3     -1.70     -0.7     --         1      --      379.8 x 987.1    top_route_12.rst
+top Y       top     ECO 1, swaps     -62.2     -0.07     -0.7     --         1      --      379.8 x 987.1    top_route_12.rst
+top Y       top     ECO 2, route     -60.6     --        +9.1     --         0      --      379.8 x 987.1    top_route_12.rst
+top Y       top     ECO 3, repair    -51.3     --        +10.2    --         --     --      379.8 x 987.1    top_route_12.rst
+top Y       top     final            -49.0     -0.05     +10.0    --         0      --      379.8 x 987.1    top_route_12.rst
 =========== ======= ================ ========= ========= ======== ========== ====== ======= ================ ===============
 
 GP is the global placer's final overflow, GR the global router's. The
@@ -168,4 +177,7 @@ Tops W and X (``runs/top_route_11.rst``) are ECO rounds 3 and 4 on run V,
 sizing only, with the port budgets read again on each stage's extraction
 (commits acf34c7 and 8d5d74b, 14 threads). Run W is the final top; its
 sign-off row is ``signoff run`` without drc, with slack read again alone.
-
+Top Y (``runs/top_route_12.rst``) is both levels rebuilt from commit
+7fad7f8 on a new machine, with ECO round 1 on 14 threads. It repeats run
+T to its detailed route; round 1 now bounds useful skew at 588 ps, and
+the final top misses setup at ``u_intake/tri_ready`` by 49.0 ps.

@@ -41,9 +41,21 @@ every check of the top's sign-off now passes on run W except the two on
 the pending list, though across three runs rather than one. Flat timing
 of run W puts the latest flop at 602.1 ps at SS against the
 specification's 595 ps.
+
+Run W's database was lost with its machine, and the committed flow does
+not rebuild it. Both levels were rebuilt from commit 7fad7f8 as run Y
+(`runs/top_route_12.rst`): the walker again signs off (SIGNOFF PASS, 28
+checks) and the top repeats run T to its clean route, but ECO round 1 now
+bounds useful skew at 588 ps, a change made after run U, so
+`u_intake/tri_ready` gets no clock delay and the final top misses setup
+there by 49.0 ps at SS (hold +10.0 ps at FF, 4 slew pins, in the flow's
+own reports). So the build as committed gives a top that does not close,
+and run W, the last top that did, cannot be made again. The top's
+`signoff run` was not run on run Y.
 Every miss stands in `signoff/pending`. Figures come from the runs named
 in `runs/runs.rst` and the records beside them; those for run V
-are of the flow of commit 33534e0 and those for run W of commit acf34c7.
+are of the flow of commit 33534e0, those for run W of commit acf34c7 and
+those for run Y of commit 7fad7f8 (round 1 on 14 threads).
 
 ## Targets and results
 
@@ -62,7 +74,7 @@ are of the flow of commit 33534e0 and those for run W of commit acf34c7.
 | top cells | planned 32,000 | run R: 40,437 placed with scan, 50,650 after the tree (6,888 hold buffers) | top R, `runs/top_route_7.rst` | over |
 | clock insertion to any flop | 595 ps (plan: 560 ps flat, extracted) | run W final, flat: 602.1 ps at SS (`u_intake/tri_ready`, behind run U's two useful-skew cells), 446.1 ps at FF; walker pins 375.1 to 392.4 ps at SS on run T's trunk | `check-flat` on run W, `runs/top_route_11.rst` | missed |
 | block-wide skew | 100 ps (plan: 80 ps) | run W final, flat: 67.2 ps at SS, 58.0 ps at FF | `check-flat` on run W | met |
-| top setup and hold | signoff `slack` | run W: setup +1.4 ps at SS, hold +10.2 ps at FF, both modes, every corner (slack's items pass; run T -74.6 ps) | `signoff run` on run W, `runs/top_route_11.rst` | met |
+| top setup and hold | signoff `slack` | run W: setup +1.4 ps at SS, hold +10.2 ps at FF, both modes, every corner (slack's items pass; run T -74.6 ps); run Y, the committed flow's top: -49.0 ps at SS at `u_intake/tri_ready` in its final report | `signoff run` on run W, `runs/top_route_11.rst`; final report of run Y, `runs/top_route_12.rst` | missed by the committed flow |
 | walker Liberty views against extraction | within 10 ps | 7.7 ps at SS, 3.8 at TT, 1.6 at FF on 3,176 port paths each, early and late, both sides under the top's derates | `make -f flow/flow.mk walker-views-check` on walker v20, `runs/walker_views_2.rst` | met |
 | mutants, default draw | 85% of 30, 70% of 20 | walker 30/30 and 20/20; top 29/30 and 19/20 | signoff `--only mutants` at 54e83d5 | met |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | signoff `--only coverage` at 54e83d5 | met |
@@ -82,10 +94,21 @@ reach the fill goal (doc/design_review.rst, S3), so the block is about
 
 ## What is open
 
-Run W (`runs/top_route_11.rst`) is the final top: `make gds-top` builds
-it from run T's route through ECO rounds 1 to 3. Its `signoff run`
-without drc leaves electrical and parasitics open, and drc, run alone on
-its GDS, passes. It has not been through one whole `signoff run`.
+Run W (`runs/top_route_11.rst`) is the last top that closed setup. Its
+`signoff run` without drc left electrical and parasitics open, and drc,
+run alone on its GDS, passed. Its database is lost and `make gds-top` no
+longer makes it: the flow now gives run Y (`runs/top_route_12.rst`).
+
+- Setup on the committed flow: run Y misses by 49.0 ps at SS at
+  `u_intake/tri_ready`. Its data path from `u_setup/bin_box[43]` through
+  `u_dispatch` is 985 ps at SS, two long nets (`u_dispatch/_0885_`,
+  14.9 fF at 230 ps slew, and `u_dispatch/_1197_`, 39.6 fF at 232 ps)
+  taking about 285 ps with the cells they load, and launch and capture
+  part on the notch's gate and register taps. Run W closed it with two
+  delay cells on the register's clock, which the 588 ps bound now
+  forbids. Next: repeaters on the two nets or `u_dispatch`'s cells nearer
+  `u_intake`, or launch and capture on one tap, judged on run Y's round-1
+  database before a full run.
 
 - Slew: 3 pins over 0.32 ns at SS on run W (worst `place24936/A`
   0.371 ns), each behind a BUFx2 repeater that rounds 2 and 3 inserted.
@@ -105,6 +128,11 @@ its GDS, passes. It has not been through one whole `signoff run`.
   of setup with them. The walker pins lie at 375.1 to 392.4 ps at SS on
   run T's trunk; three trunks (runs R, S, T) missed the plan's 351 ps at
   the pins.
+- Resuming: `make signoff` now keeps each stage whose inputs' content is
+  unchanged (below). The walker's stages up to its final layout were
+  adopted from run Y's build folder; the walker's views, every top stage,
+  both sign-off runs and the checks will run again, since the view writer
+  and the top's constraints changed after run Y was built.
 - Flat timing: register-to-register paths match the views, but with the
   walkers as netlists the port delays count from a reference register
   chosen over a mean that includes the walkers' flops, 18.4 ps later at
@@ -152,8 +180,13 @@ bad-input cases, and `make handoff`. Stage times of walker v20 are in
 eight threads). The top's stages took about 40 minutes to its global
 route on eight threads and 41 minutes for its detailed route on 14. ECO
 round 1's re-route took 68 minutes on seven threads, and rounds 2 and 3
-took 40 and 46 minutes from start to end on 14. It has not been run end to end in one go, since the top's
-detailed route and its drc take hours.
+took 40 and 46 minutes from start to end on 14. Run Y, from a clean
+build folder, took 72 minutes for `make gds-walker` on eight threads, 10
+for the walker's `signoff run` beside the top's placement, and 3 h 36 min
+for the top to its GDS with round 1 on 14 threads (`runs/top_route_12.rst`).
+It has not been run end to end in one go, since with the top's `signoff
+run` and the checks it takes longer than one session; the stage stamps
+below let it resume.
 
 ### Resuming make signoff
 
