@@ -369,6 +369,29 @@ notch, and the quad budget the shader cores across the die. Inside the
 block the link is registered at once, and ``quad_ready`` passes one mux
 level before a register.
 
+The slack measured at each port group of run Y's final top, with these
+budgets, the walkers as the views that the top was built on and the
+top's SPEF (``make -f flow/handoff.mk port-slack``), is below. Setup is
+read at SS and hold at FF. Run Y misses setup inside the block (49.0 ps
+at ``u_intake/tri_ready``), so these are figures of a top that is not
+signed off, and each will be read again on the final top.
+
+=================== ============ ============ ============ ============
+port group          func setup   func hold    shift setup  shift hold
+=================== ============ ============ ============ ============
+``tri_valid``,      +194.0 ps    +21.9 ps     +7,594 ps    +21.9 ps
+``tri_data``
+``tri_ready``       +343.7 ps    +95.1 ps     +7,744 ps    +95.1 ps
+``quad_ready[k]``   +21.0 to     +21.0 to     +7,571 to    +21.0 to
+                    +32.4 ps     +31.4 ps     +7,582 ps    +31.4 ps
+``quad_valid[k]``,  +229.4 to    +32.2 to     +7,779 to    +32.2 to
+``quad_data``       +259.2 ps    +49.7 ps     +7,809 ps    +49.7 ps
+``rst_n``           +26.8 ps     +33.9 ps     +7,427 ps    +33.9 ps
+``idle``            +451.4 ps    +43.9 ps     +7,851 ps    +43.9 ps
+``scan_in``                                   +7,524 ps    +23.5 ps
+``scan_out``                                  +1,723 ps    +38.2 ps
+=================== ============ ============ ============ ============
+
 The walker's own budgets split each crossing between the two levels so
 that both sides' delays add to at least 970 ps (the period less the setup
 uncertainty). They matter only to those who time a walker alone.
