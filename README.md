@@ -168,9 +168,10 @@ It checks the lock, runs both benches with coverage and mutants, runs the
 reference model's checks, takes the walker through global placement with
 its flow gate and floorplan check, synthesizes the top, and runs
 `signoff run --early` on each level.
-A clean-clone dry run of commit da6ce04 (later commits change records,
-documents and the pending list only) with an empty HOME passed in 10 min
-4 s at a lowered priority. CI's walker views are not re-timed, since
+A clean-clone dry run of commit 26eaa14 (later commits add the
+hand-off's port report, which CI does not run, and change records and
+documents) with an empty HOME passed in 11 min 3 s at a lowered
+priority. CI's walker views are not re-timed, since
 they serve only the top's synthesis.
 
 `make -k signoff` builds both levels from the sources to GDS, runs
