@@ -19,7 +19,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # Reports, pictures and checks read what the last top-place left, so that
 # a changed RTL file does not start the flow again underneath them.
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-round1 top-eco-route top-eco-final top-eco-incremental top-eco-sizing top-eco-slew top-gds top-report top-image top-image-route \
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-round1 top-eco-route top-eco-final top-eco-incremental top-eco-sizing top-eco-slew top-eco-slew-incremental top-eco-slew-check-fails top-gds top-report top-image top-image-route \
         top-floorplan-check top-floorplan-check-fails top-clean
 
 top-synth:
@@ -107,6 +107,29 @@ top-eco-slew:
 	  TOP_ECO_FINAL_INPUT=5_10_eco_slew TOP_ECO_FINAL_OUTPUT=5_11_eco_final TOP_ECO_RECONSTRAIN=1
 	cp $(TOP_RESULTS)/5_11_eco_final.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP_RESULTS)/5_11_eco_final.sdc $(TOP_RESULTS)/5_route.sdc
+
+# The slew ECO on the final top resizes the drivers of the pins over the limit and routes only their nets again,
+# leaving every other wire as it is (top_eco_slew.tcl). check_eco_changes.tcl then compares every wire and cell with
+# the database as read, and top_eco_slew_report.tcl times the result on its own extraction. The result stays beside
+# 5_route.odb until it has been signed off, so gds-top does not take it.
+TOP_ECO_SLEW_INPUT ?= 5_9_eco_final
+top-eco-slew-incremental:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_slew.tcl RUN_LOG_NAME_STEM=5_12_eco_slew \
+	  TOP_ECO_SLEW_INPUT=$(TOP_ECO_SLEW_INPUT) TOP_ECO_SLEW_OUTPUT=5_12_eco_slew
+	ECO_CHECK_BEFORE=$(TOP_RESULTS)/$(TOP_ECO_SLEW_INPUT).odb ECO_CHECK_AFTER=$(TOP_RESULTS)/5_12_eco_slew.odb \
+	ECO_CHECK_CHANGES=$(TOP_RESULTS)/5_12_eco_slew_changes.txt \
+	openroad -no_init -exit $(CURDIR)/scripts/check_eco_changes.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_slew_report.tcl RUN_LOG_NAME_STEM=5_12_eco_slew_report \
+	  TOP_ECO_SLEW_OUTPUT=5_12_eco_slew
+
+# The change check must reject a result in which one more net was routed again and one more cell moved.
+top-eco-slew-check-fails:
+	ECO_CHECK_AFTER=$(TOP_RESULTS)/5_12_eco_slew.odb ECO_CHECK_CHANGES=$(TOP_RESULTS)/5_12_eco_slew_changes.txt \
+	ECO_BAD_ODB=$(TOP_WORK)/eco_slew_extra.odb \
+	openroad -no_init -exit $(CURDIR)/tests/cases/eco_slew_extra_change.tcl
+	! ECO_CHECK_BEFORE=$(TOP_RESULTS)/$(TOP_ECO_SLEW_INPUT).odb ECO_CHECK_AFTER=$(TOP_WORK)/eco_slew_extra.odb \
+	ECO_CHECK_CHANGES=$(TOP_RESULTS)/5_12_eco_slew_changes.txt \
+	openroad -no_init -exit $(CURDIR)/scripts/check_eco_changes.tcl
 
 top-gds:
 	$(TOP_ORFS) do-finish do-gds

@@ -144,6 +144,30 @@ above take about 285 ps with their loads. The next attempt must shorten
 that path (repeaters on the two nets, or ``u_dispatch``'s cells nearer
 ``u_intake``) or bring its launch and capture clocks onto one tap.
 
+Slew ECO on a routed database
+-----------------------------
+
+``make -f flow/top.mk top-eco-slew-incremental`` (``top_eco_slew.tcl``,
+not part of ``make gds-top``) sizes the drivers of the pins over the
+slew limit, legalizes only the resized cells, takes the wires off only
+their nets and routes those again, so that the rest of the route and its
+extraction stay as they were; ``check_eco_changes.tcl`` then compares
+every wire and cell with the database it read, and must fail when one
+more net or cell has changed (``top-eco-slew-check-fails``). It has not
+been run on a routed top. On a copy of the routed walker, with the limit
+lowered to 240 ps to force work, it resized nine drivers, moved no other
+cell and took the wires off 18 nets, but the router's passes left 12
+violations after 26 minutes on four threads, and the stage failed its
+own check::
+
+    [INFO FLW-0863] 0 cells moved besides the resized ones.
+    [INFO FLW-0864] Wires taken off 18 nets: ...
+    [INFO DRT-0199]   Number of violations = 434 / 28 / 21 / 12 / 12 / 12
+    [ERROR FLW-0871] The slew ECO fails its checks: 12 routing violations.
+
+So it does not yet route clean, and the three slew pins of run W and the
+four of run Y stay open.
+
 Not run on run Y: ``signoff run`` at the top, drc, flat timing, the
 scan shift and reset simulations, ``check-vt``, ``check-channels`` and
 ``check-joins``, since the top's GDS came 70 minutes before this

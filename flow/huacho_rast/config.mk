@@ -209,6 +209,10 @@ export TOP_ECO_RECONSTRAIN = 0
 # repair_design (buffer) or by sizing the drivers (size). top.mk sets both for each round.
 export TOP_ECO_INCREMENTAL_BUFFERING = 1
 export TOP_ECO_INCREMENTAL_SLEW = buffer
+# The slew ECO on the final top (top_eco_slew.tcl) resizes the drivers of pins over the limit in up to this many
+# passes, each driver to the weakest cell that leaves its net TOP_ECO_SLEW_MARGIN percent under the limit, and routes
+# only the resized cells' nets again.
+export TOP_ECO_SLEW_PASSES = 3
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_final.tcl
