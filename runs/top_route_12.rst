@@ -153,8 +153,8 @@ slew limit, legalizes only the resized cells, takes the wires off only
 their nets and routes those again, so that the rest of the route and its
 extraction stay as they were; ``check_eco_changes.tcl`` then compares
 every wire and cell with the database it read, and must fail when one
-more net or cell has changed (``top-eco-slew-check-fails``). It has not
-been run on a routed top. On a copy of the routed walker, with the limit
+more net or cell has changed (``top-eco-slew-check-fails``, which was
+not run in this session). It has not been run on a routed top. On a copy of the routed walker, with the limit
 lowered to 240 ps to force work, it resized nine drivers, moved no other
 cell and took the wires off 18 nets, but the router's passes left 12
 violations after 26 minutes on four threads, and the stage failed its

@@ -115,7 +115,9 @@ longer makes it: the flow now gives run Y (`runs/top_route_12.rst`).
   A fourth round (`make -f flow/top.mk top-eco-slew`, run X) sized the
   three repeaters and cleared them on its extraction, but its whole
   re-route put `u_intake/tri_ready` at -8.0 ps, so the build ends with
-  round 3. A slew fix that keeps the rest of the route is the next step.
+  round 3. `make -f flow/top.mk top-eco-slew-incremental` routes only
+  the resized drivers' nets again, but on the routed walker its route left
+  12 violations, and it has not been run on a top (`runs/top_route_12.rst`).
 - Parasitics (`tool:` row): the 4,984 nets between abutted walker pins
   (14 joins of 356 pins) carry no wire, as the specification's stacking
   asks, so the extraction writes nothing for them and sign-off counts them
