@@ -170,10 +170,8 @@ It checks the lock, runs both benches with coverage and mutants, runs the
 reference model's checks, takes the walker through global placement with
 its flow gate and floorplan check, synthesizes the top, and runs
 `signoff run --early` on each level.
-A clean-clone dry run of commit 26eaa14 (later commits add the
-hand-off's port report, which CI does not run, and change records and
-documents) with an empty HOME passed in 11 min 3 s at a lowered
-priority. CI's walker views are not re-timed, since
+A clean-clone dry run of commit c4881ac with an empty HOME passed in
+9 min 58 s at a lowered priority. CI's walker views are not re-timed, since
 they serve only the top's synthesis.
 
 `make -k signoff` builds both levels from the sources to GDS, runs
