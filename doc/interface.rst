@@ -213,11 +213,13 @@ Flow control
 
 Triangle link
    A packet transfers at an edge where ``tri_valid`` and ``tri_ready`` are
-   both high. ``tri_ready`` is a register output and never depends on
+   both high. The setup unit may change or withdraw a packet that has not
+   transferred. ``tri_ready`` is a register output and never depends on
    ``tri_valid`` in the same cycle. The block takes at most one packet per
-   clock. It drops ``tri_ready`` when a triangle cannot move on: the
-   dispatch stage waits until every walker that the triangle needs holds a
-   credit.
+   clock. It drops ``tri_ready`` only when a triangle cannot move on. A
+   triangle waits in the dispatch stage until every walker that it needs
+   holds a credit. Otherwise ``tri_ready`` is low only in the window of a
+   reset (see Reset).
 
 Quad ports
    A beat transfers at an edge where ``quad_valid[n]`` and ``quad_ready[n]``
