@@ -27,7 +27,7 @@ port                dir   width     meaning
 ``quad_valid``      out   8         port n offers a beat
 ``quad_ready``      in    8         shader core n takes the beat
 ``quad_data``       out   1152      port n is bits ``144n+143:144n``
-``idle``            out   1         no accepted triangle is unfinished
+``idle``            out   1         no accepted packet or quad is unfinished
 ``scan_en``         in    1         scan shift enable, 0 in ``func``
 ``scan_in``         in    10        scan chain inputs
 ``scan_out``        out   10        scan chain outputs
