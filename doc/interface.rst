@@ -254,8 +254,11 @@ configuration packet behind queued triangles the queued triangles keep the sciss
 two lanes of one port ready in one cycle     both go in one beat
 only one lane has a quad                     the beat carries it, and the other lane's mask is zero
 one lane's walker stalls                     the other lane still moves every cycle
-back pressure on port n                      the walkers of row n stop after their buffers fill;
-                                             quads are held, never dropped; other ports go on
+back pressure on port n                      the walkers of row n stop after their buffers fill,
+                                             and their quads are held, never dropped. Other ports
+                                             go on until the link stops at a triangle that needs a
+                                             walker of row n without a credit. Then every port
+                                             stops once its own walkers have finished
 two triangles cover one pixel                its quads leave in link order, since one walker draws
                                              the pixel
 quads of different walkers                   order between them is free, also on the two lanes of
