@@ -438,12 +438,9 @@ returns to the whole screen and the sample count to one. A packet accepted
 at edge a + 1 or later is processed normally, and none is accepted before
 edge b + 7. These edges are those of the interface note (Reset).
 
-``idle`` is a register output. It goes low after edge t + 1 for a packet
-accepted at edge t and stays low until every quad of every accepted
-triangle has transferred on its port. With no new packet it rises within
-16 cycles after the last quad, plus one cycle for each tile, tile row or
-stamp that a walker still visits without a covered sample. It is never
-high while a triangle or a quad is anywhere in the block.
+``idle`` is a register output. When it falls and when it rises again,
+also after a triangle that gives no quad, is given in the interface note
+(Idle).
 
 Scan
 ----

@@ -312,10 +312,12 @@ accepted so far has transferred on its port. It then rises within 16 cycles
 if no packet arrives, provided that every walker's traversal ends at its
 last quad. Where a walker still visits stamps, tiles or tile rows without a
 covered sample after its last quad, that work comes on top of the
-16 cycles, at most one cycle for each visit. It is never high while a
-triangle is still in the broadcast chain, in a walker or in the return
-path, or while a quad waits on a port. The walker's ``idle`` follows the
-same rule for the triangles addressed to it and its own quad port.
+16 cycles, at most one cycle for each visit. For a triangle that gives no
+quad, the 16 cycles count from edge t + 25, where t is the edge that
+accepted it. ``idle`` is never high while a triangle is still in the
+broadcast chain, in a walker or in the return path, or while a quad waits
+on a port. The walker's ``idle`` follows the same rule for the triangles
+addressed to it and its own quad port.
 
 Latency
 -------
