@@ -412,31 +412,12 @@ Reset
 
 ``rst_n`` is active low and sampled at rising edges of ``clk``. The block
 has no reset synchronizer, so the chip must deliver ``rst_n`` from a
-register on ``clk``, within the 400 ps budget. Let a be the first edge
-that samples it low and b the last (a = b for a one-cycle pulse). The top
-registers ``rst_n`` once at the foot and pipelines it up the spine, so that
-every walker's pin sees it three edges after the block's pin, and the
-walker registers it once more. Every register of the top that holds
-triangles, credits or quads is cleared from a tap of the same depth, so the
-whole block is cleared at edges a + 4 to b + 4.
-
-=================== ======================================== ========================================
-output              during reset                             after reset
-=================== ======================================== ========================================
-``tri_ready``       low after every edge from a to b + 5     high after edge b + 6; the first packet
-                                                             can transfer at edge b + 7
-``quad_valid[7:0]`` low after every edge from a to b + 5     low until a quad of a triangle accepted
-                                                             after the reset is ready
-``idle``            low after every edge from a to b + 5     high after edge b + 6
-``scan_out[9:0]``   low while ``scan_en`` is low             low while ``scan_en`` is low
-=================== ======================================== ========================================
-
-No packet and no quad transfers at edges a + 1 to b + 6. Every triangle
-accepted up to edge a and every quad not transferred by edge a is dropped,
-and no quad of a dropped triangle ever leaves the block. The scissor
-returns to the whole screen and the sample count to one. A packet accepted
-at edge a + 1 or later is processed normally, and none is accepted before
-edge b + 7. These edges are those of the interface note (Reset).
+register on ``clk``, within the 400 ps budget. A reset of any length, one
+cycle included, clears the whole block. The edges at which ``tri_ready``,
+every ``quad_valid`` and ``idle`` fall and rise again, what a reset drops,
+and how two resets close together count are given in the interface note
+(Reset). ``scan_out`` is low while ``scan_en`` is low, in reset as at any
+other time (see Scan).
 
 ``idle`` is a register output. When it falls and when it rises again,
 also after a triangle that gives no quad, is given in the interface note

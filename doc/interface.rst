@@ -288,6 +288,9 @@ one-cycle pulse has a = b.
 - A packet accepted at edge a + 1 or later is processed normally after the
   reset; none is accepted before edge b + 7.
 
+A reset that starts before edge b + 7 of an earlier one replaces it, and
+every edge above counts from the later reset.
+
 The walker registers its ``rst_n`` pin once. For a walker whose pin is
 sampled low at edges a to b, ``quad_valid``, ``credit`` and ``idle`` are low
 after every edge from a + 1 to b + 1, and its state is cleared at those
