@@ -469,11 +469,16 @@ Fill rate
 ---------
 
 Each walker takes one 2x2 stamp a clock, so the block peaks at 64 pixels a
-clock, 64 Gpixel/s at 1.0 GHz. On the fill workload of the specification
-the top bench measures 60.85 pixels per clock, against the goal of 60
-(``bench_pixels_per_clock``, ``runs/signoff.csv``), and the reference model
-62.46. The walker bench measures 9 cycles from a walker's south pins to its
-quad port, against 10.
+clock, 64 Gpixel/s at 1.0 GHz. The fill workload is that of the
+specification (Throughput and latency), which allows either diagonal. The
+top bench (``test=fill``) scatters its sixteen squares over the screen and
+cuts each from the top-right to the bottom-left corner. It measures 60.85
+pixels per clock against the goal of 60 (``bench_pixels_per_clock``,
+``runs/signoff.csv``). The reference model (``make model``,
+``runs/model.rst``) puts the squares on a 4 x 4 grid and gives 60.85 on the
+same cut and 62.46 on the cut from the top-left to the bottom-right corner.
+The walker bench measures 9 cycles from a walker's south pins to its quad
+port, against 10.
 
 On-chip variation
 -----------------
@@ -595,7 +600,7 @@ What was checked
      - run W, ``check-channels``
      - met
    * - fill throughput
-     - 60.85 pixels per clock (goal 60)
+     - 60.85 pixels per clock, squares cut from top-right to bottom-left (goal 60)
      - top bench ``test=fill``
      - met
    * - walker latency

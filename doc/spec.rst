@@ -328,12 +328,12 @@ counting four pixels for each delivered quad. Search steps, visits to live
 stamps with no covered sample, tile-queue bubbles and the imbalance between
 walkers must therefore stay under about 6% of the steps.
 
-The fill workload is sixteen squares of 256 x 256 pixels whose corners lie
-on 64-pixel boundaries, each drawn as two triangles that share the diagonal from the top-left to
-the bottom-right corner,
-with one sample per pixel, the whole screen as scissor and every port always
-ready. Pixels per clock is four times the quads delivered, divided by the
-cycles from the first link transfer to the last quad transfer.
+The fill workload is sixteen squares of 256 x 256 pixels anywhere on the
+screen, with corners on 64-pixel boundaries, each cut along either diagonal
+into two triangles whose boxes are the square's pixels. It runs with one
+sample per pixel, the whole screen as scissor and every port always ready.
+Pixels per clock is four times the quads delivered, divided by the cycles
+from the first link transfer to the last quad transfer.
 
 The walker's latency is its pipeline depth. An idle walker with an empty
 queue and a ready port, given a triangle whose first own tile is accepted

@@ -61,7 +61,7 @@ those for run Y of commit 7fad7f8 (round 1 on 14 threads).
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| fill throughput | at least 60 pixels per clock | 60.85 (top bench `test=fill`); model 62.46 | bench at 74a6712 | met |
+| fill throughput | at least 60 pixels per clock | 60.85 on squares cut from top-right to bottom-left (top bench `test=fill`); model 62.46 cut from top-left to bottom-right, 60.85 cut the other way | bench at 74a6712; model by `make model`, `runs/model.rst` | met |
 | walker latency | at most 10 cycles | 9 (walker bench) | bench at 74a6712 | met |
 | walker, whole `signoff run` | SIGNOFF PASS | 28 checks passed on walker v20 rebuilt on a new machine (setup +6.9 ps, hold +4.8 ps, 13.86 mW, die-area goal met, record within 2%) | `signoff run signoff/rast_walker.toml -j 6`, `runs/rebuild.rst` | met |
 | walker clock insertion, skew (SS) | 350 ps, 80 ps | 232.5 ps, 23.0 ps (52.8 ps with derates), with the func constraints' 29 ps clock driver | walker v20, `runs/walker_route_2.rst` | met |
