@@ -265,8 +265,10 @@ Clock
 block's own tree runs a trunk up the spine and branches to the eight
 walker rows, so that every walker clock pin is the same distance from the
 root, and the top's flip-flops hang off the same tree at a matching depth.
-The block has one clock domain. In ``shift`` mode the same pin carries the
-scan shift clock at 100 MHz.
+Its buffers, spacing and wire estimate are given in the specification
+(Clocking), and the figures below are the measured ones. The block has one
+clock domain. In ``shift`` mode the same pin carries the scan shift clock
+at 100 MHz.
 
 The limits are 595 ps of insertion from ``clk`` to any flip-flop and
 100 ps of skew across the block, and 350 ps and 80 ps inside a walker,
@@ -288,7 +290,11 @@ The final top is run W, run T's route carried through three ECO rounds
 602.1 ps at SS, ``u_intake/tri_ready``, which two useful-skew cells of the
 first round clock 26.3 ps later than its tap, and the block-wide skew at
 67.2 ps at SS and 58.0 ps at FF. The rows for runs R and T below are
-earlier tops on walker v20, routed and extracted without an ECO.
+earlier tops on walker v20, routed and extracted without an ECO. Runs T, W
+and Y carry the trunk that the flow builds now (run Y is the committed
+flow's rebuild, ``runs/top_route_12.rst``). Run R carries the trunk before
+it, with repeaters every 300 um, balanced on an estimate of 3.2 ohm/um and
+0.22 fF/um that its extraction did not bear out (``runs/top_clock_3.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -309,11 +315,11 @@ earlier tops on walker v20, routed and extracted without an ECO.
    * - walker clock pins, top registers (SS)
      - 382.4 to 385.1 ps, 550.7 to 581.7 ps
      - tree's estimate, placement parasitics
-     - run T, ``runs/top_route_8.rst``
+     - runs T and Y, ``runs/top_route_8.rst``, ``runs/top_route_12.rst``
    * - walker clock pins, top registers (FF)
      - 293.8 to 296.2 ps, 396.5 to 422.3 ps
      - tree's estimate, placement parasitics
-     - run T, ``runs/top_route_8.rst``
+     - runs T and Y, ``runs/top_route_8.rst``, ``runs/top_route_12.rst``
    * - walker clock pins (SS)
      - 375.1 to 392.4 ps
      - finished route before the ECO, OpenRCX, top on the walker views

@@ -497,40 +497,49 @@ skew inside a walker                  80 ps
 ===================================== ======= ===========================================
 
 These are measured on the flat layout by the project's own scripts, since
-the sign-off command counts only one level's registers.
+the sign-off command counts only one level's registers. The arrivals
+measured on the trunk below, and the runs that measured them, are in the
+integration notes (Clock). Every routed top on this trunk that was timed
+flat (runs T, V and W) put the latest flop beyond both the plan and the
+limit.
 
-The walker pins get the clock through seven stages. The figures below are
-the latest walker pin's rising edge on the placed top, with the 5% late
-derate and placement parasitics. The estimate puts the trunk's wide wire at
-3.2 ohm/um and 0.22 fF/um, and the default-rule wire into a walker pin at
-the signal wire's figure. Every trunk buffer is a BUFx16f (SLVT). Each split has a buffer
-for each direction, because one buffer that drives both directions doubles
-its load, which cost 10 to 15 ps at each of the upper splits.
+Every trunk buffer is a BUFx16f (SLVT), and each run of the trunk is cut
+into equal steps of at most 150 um, with a repeater between steps. Each
+split has a buffer for each direction, since one buffer that drives both
+directions doubles its load. The tree step estimates every net between
+clock buffers at 15.1 ohm/um and 0.123 fF/um, the trunk's own figures on
+the extraction of run R, and a net into register or walker clock pins at
+the signal wire's figure. The extraction rules give M6 and M7 their
+minimum-width resistance at any width, so the trunk's wide rule lowers its
+coupling but not its resistance. On that estimate 150 um gave the earliest
+walker pins of the spacings tried (120, 150, 200 and 300 um, run S).
 
-============================================ ===== ============ ============ ==============================
-stage                                        count SS ps        FF ps        plan
-============================================ ===== ============ ============ ==============================
-``clk`` pin to the root                      1     5.8          3.0          root buffer at the pin
-root buffer and 268 um of trunk              1     57.2         41.5         one repeater up to the center
-repeater and 268 um to the center            1     69.6         51.3         repeaters at most 300 um apart
-center split and 225 um                      2     60.5         42.8         no repeater on the run
-half split and 113 um                        4     41.1         27.2
-quarter split and 80 um to the pin buffers   8     34.8         22.8         row taps on the row node
-pin buffer and 2.5 um into the walker        16    27.1         17.4         default-rule wire kept short
-walker clock pins                                  295.6-296.2  205.5-206.0  at most 300 ps at SS
-walker's own tree (clock-tree view)                169.6-198.9  114.8-134.0  the rest of 560 ps
-============================================ ===== ============ ============ ==============================
+Every walker pin lies about 950 um of trunk from the root, behind nine
+buffers. The stages below follow from the trunk script's rules on the
+floorplan above, with each walker's clock pin at half its height.
+
+============================================ ===== ======================================
+stage on the way to a walker pin             count wire that it drives
+============================================ ===== ======================================
+root buffer at the ``clk`` pin               1     134 um up the spine
+repeaters up to the center                   3     134 um each, the last to the center
+center split                                 2     112 um
+repeater after the center split              2     112 um
+half split                                   4     112 um
+quarter split                                8     56 um to the row node, then 23 um
+                                                   across to each pin buffer
+pin buffer beside the walker                 16    about 2 um into the walker pin
+============================================ ===== ======================================
 
 The spine's flip-flops beside walker row k take row k's taps, both those of
 the walker's own spine stage and those that are placed at that row's height.
 The taps hang on the row's node beside the walker pin buffers, so the trunk
 is common to both ends of every crossing between a walker and its spine
-stage. The foot's run leaves the trunk at the center through a buffer of its
-own and runs back down the spine, where it splits into the west, east and
-notch bands, each band's run with its own buffer. The foot's taps see the
-clock later than the rows' because the foot's trees are deeper, and its runs
-are trunk wire and trunk buffers, which scale between corners as the
-walkers' path does.
+stage. The foot's run leaves the trunk beside its last repeater below the
+center, through a buffer of its own, and runs back down the spine, where it
+splits into the west, east and notch bands, each band's run with its own
+buffer. Its runs are trunk wire and trunk buffers, which scale between
+corners as the walkers' path does.
 
 Each tap drives a tree of BUFx12f, the walker tree's own buffer, and is
 delayed with BUFx12f cells to the walkers' mean register arrival, the
@@ -538,15 +547,6 @@ walker pins plus the mean of the view's shortest and longest tree path.
 Clock gates have taps of their own. Every gate of a tap but the latest gets
 delay cells at its clock input first, so that the tap's gated flip-flops
 come together before the tap is delayed.
-
-===================== ========== ============= ============= =============
-taps                  node, SS   delay cells   flip-flops,   flip-flops,
-                                 a tap         SS ps         FF ps
-===================== ========== ============= ============= =============
-rows 0 to 7           268 ps     9             478-499       324-338
-foot, west and east   299 ps     0 to 3        469-506       320-349
-foot, notch           318 ps     0 and 6       476-489       326-335
-===================== ========== ============= ============= =============
 
 The tree builder's ``-repair_clock_nets`` is not used. It takes every net
 above the taps for the wire from the clock pin to a tree root and splits the
