@@ -7,7 +7,7 @@ one per shader core. Inside, sixteen copies of the hardened walker
 ``rast_walker`` are fed by a broadcast chain and return quads to the top
 ``huacho_rast``. This note gives every port of both levels, the bit packing
 of every packet, the coverage rule and what happens wherever requests meet.
-The function and the pipeline are in the specification (``doc/spec.rst``).
+The function and the pipeline are in the Huacho-RAST specification.
 
 All ports are synchronous to the rising edge of ``clk``. A transfer on a
 valid/ready interface happens at a rising edge where both valid and ready

@@ -10,7 +10,7 @@ level ``huacho_rast`` of control, with no SRAMs. Queues and FIFOs are
 flip-flops.
 
 Ports, packets, the coverage rule and the outcome wherever requests meet are
-in the interface note (``doc/interface.rst``). This document gives the
+in the Huacho-RAST interface note. This document gives the
 function, the pipeline and the physical plan.
 
 Levels

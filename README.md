@@ -89,7 +89,7 @@ Every miss of either level's sign-off runs stands in `signoff/pending` with
 its figure. The walker is over its planned cell count because the 47-bit
 step engine and the 96 sample tests, mapped for delay to close 1.0 GHz at
 SS, are larger than planned. Sixteen walkers are kept, since twelve cannot
-reach the fill goal (doc/design_review.rst, S3), so the block is about
+reach the fill goal (Design review, S3), so the block is about
 1.0 million cells rather than the 430,000 of the requirements.
 
 ## What is open
