@@ -4,11 +4,12 @@ SIGNOFF ?= env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff
 PYTHON ?= python3
 SIGNOFF_CORES ?= 4
 
-.PHONY: ci ci-walker-bench ci-top-bench ci-top-coverage ci-model ci-walker-flow ci-top-synth lock model signoff clean
+.PHONY: ci ci-walker-bench ci-top-bench ci-top-coverage ci-model ci-walker-flow ci-top-synth ci-binning binning-proof \
+  binning-proof-fails lock model signoff clean
 
 # CI
 # The function checks and the flows are independent, so CI runs them side by side (make -j4 ci).
-ci: lock ci-walker-bench ci-top-bench ci-top-coverage ci-model ci-walker-flow ci-top-synth
+ci: lock ci-walker-bench ci-top-bench ci-top-coverage ci-model ci-walker-flow ci-top-synth ci-binning
 
 lock:
 	$(SIGNOFF) lock
@@ -37,6 +38,24 @@ ci-top-synth: ci-walker-flow
 	WALKER_VIEW_RETIME=0 $(MAKE) -j1 -f flow/flow.mk walker-abstract WALKER_WORK=$(CURDIR)/build/flow/rast_walker_ci WALKER_VIEW_STAGE=3_3_place_gp WALKER_CORES=4
 	$(MAKE) -j1 -f flow/top.mk top-synth TOP_WORK=$(CURDIR)/build/flow/huacho_rast_ci WALKER_VIEWS=$(CURDIR)/build/flow/rast_walker_ci/views TOP_CORES=4
 	$(SIGNOFF) run signoff/huacho_rast.toml --early $(CURDIR)/build/flow/huacho_rast_ci/results/asap7/huacho_rast/base/1_2_yosys.v -j 2
+
+# BINNING PROOF
+# Dispatch finds the clipped box's tile hits from the record's box and the scissor before the clip. A SAT proof holds
+# them to the hits of the box clipped pixel by pixel, for every box and scissor, and must reject a reference that
+# clips one edge the wrong way.
+BINNING_PROOF = yosys -q -p "read_slang rtl/rast_pkg.sv rtl/rast_dispatch.sv $(1) --top binning_proof; \
+  hierarchy -top binning_proof; proc; flatten; \
+  sat -seq 1 -verify -prove u_dispatch.column_hit u_ref.column_hit -prove u_dispatch.row_hit u_ref.row_hit"
+
+ci-binning: binning-proof binning-proof-fails
+
+binning-proof:
+	$(call BINNING_PROOF,tests/cases/binning_ref.sv)
+
+binning-proof-fails:
+	mkdir -p build
+	! $(call BINNING_PROOF,tests/cases/binning_ref_bad_clip.sv) > build/binning_proof_bad.log 2>&1
+	grep "proof did fail" build/binning_proof_bad.log
 
 model:
 	$(PYTHON) model/rast_model.py fill

@@ -91,6 +91,9 @@ Dispatch
 
 ``rast_dispatch`` marks walker (i, j) when the clipped box shares at least
 one pixel with a 16x16 tile whose tile_x mod 4 = i and tile_y mod 4 = j.
+It finds the column and row hits of the clipped box as setup's first stage
+loads the triangle, and registers them, so the marks are ready one clock
+later with setup's second stage.
 It keeps two credits per walker and launches a triangle only when every
 marked walker holds a credit. It launches one broadcast word into each
 column in the same cycle, the west column carrying the marks of walkers 0

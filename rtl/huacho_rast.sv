@@ -75,7 +75,7 @@ module huacho_rast
   );
 
   // SETUP
-  logic [4*COORD_W-1:0] bin_box;
+  logic                 bin_load;
   logic                 word_valid;
   logic [BCAST_W-1:0]   word_n;
   logic                 dispatch_ready;
@@ -95,7 +95,7 @@ module huacho_rast
     .record_c        (record_c),
     .setup_ready     (setup_ready),
     .setup_full_next (setup_full_next),
-    .bin_box         (bin_box),
+    .bin_load        (bin_load),
     .word_valid      (word_valid),
     .word_n          (word_n),
     .dispatch_ready  (dispatch_ready),
@@ -115,7 +115,9 @@ module huacho_rast
   rast_dispatch u_dispatch (
     .clk              (clk),
     .clear_n          (clear_n),
-    .bin_box          (bin_box),
+    .record_box       (record_box),
+    .record_scissor   (record_scissor),
+    .bin_load         (bin_load),
     .word_valid       (word_valid),
     .word_n           (word_n),
     .dispatch_ready   (dispatch_ready),

@@ -5,8 +5,10 @@ module rast_dispatch
   input  logic                 clk,
   input  logic                 clear_n,
 
-  // FROM SETUP
-  input  logic [4*COORD_W-1:0] bin_box,
+  // FROM INTAKE AND SETUP
+  input  logic [4*COORD_W-1:0] record_box,
+  input  logic [4*COORD_W-1:0] record_scissor,
+  input  logic                 bin_load,
   input  logic                 word_valid,
   input  logic [BCAST_W-1:0]   word_n,    // complement of the word
   output logic                 dispatch_ready,
@@ -29,14 +31,18 @@ module rast_dispatch
   localparam int TILE_W = COORD_W - 4;
   localparam int CREDITS = 2;
 
-  logic [TILE_W-1:0]  tile_x0;
-  logic [TILE_W-1:0]  tile_y0;
-  logic [TILE_W-1:0]  tile_x1;
-  logic [TILE_W-1:0]  tile_y1;
-  logic [TILE_W-1:0]  span_x;
-  logic [TILE_W-1:0]  span_y;
+  logic [TILE_W-1:0]  box_x0;
+  logic [TILE_W-1:0]  box_y0;
+  logic [TILE_W-1:0]  box_x1;
+  logic [TILE_W-1:0]  box_y1;
+  logic [TILE_W-1:0]  scissor_x0;
+  logic [TILE_W-1:0]  scissor_y0;
+  logic [TILE_W-1:0]  scissor_x1;
+  logic [TILE_W-1:0]  scissor_y1;
   logic [3:0]         column_hit;
   logic [3:0]         row_hit;
+  logic [3:0]         column_hit_q;
+  logic [3:0]         row_hit_q;
   logic [WALKERS-1:0] bin_mark;
   logic [WALKERS-1:0] mark;
   logic [WALKERS-1:0] mark_next;
@@ -49,27 +55,58 @@ module rast_dispatch
   logic [BCAST_W-1:0] launch_data_n;
 
   // BINNING
-  // Walker (i, j) is marked when some tile column of the box has tile_x mod 4
-  // equal to i and some tile row has tile_y mod 4 equal to j.
-  assign tile_x0 = bin_box[0*COORD_W+4+:TILE_W];
-  assign tile_y0 = bin_box[1*COORD_W+4+:TILE_W];
-  assign tile_x1 = bin_box[2*COORD_W+4+:TILE_W];
-  assign tile_y1 = bin_box[3*COORD_W+4+:TILE_W];
-  assign span_x = tile_x1 - tile_x0;
-  assign span_y = tile_y1 - tile_y0;
+  // Walker (i, j) is marked when some tile column of the clipped box has
+  // tile_x mod 4 equal to i and some tile row has tile_y mod 4 equal to j.
+  function automatic logic [3:0] hits(logic [TILE_W-1:0] first, logic [TILE_W-1:0] last);
+    logic [TILE_W-1:0] span;
+    logic [1:0]        offset;
 
-  for (genvar i = 0; i < 4; i++) begin : interleave
-    logic [1:0] offset_x;
-    logic [1:0] offset_y;
+    span = last - first;
+    for (int i = 0; i < 4; i++) begin
+      offset = 2'(i) - first[1:0];
+      hits[i] = (span > TILE_W'(2)) | (offset <= span[1:0]);
+    end
+  endfunction
 
-    assign offset_x = 2'(i) - tile_x0[1:0];
-    assign offset_y = 2'(i) - tile_y0[1:0];
-    assign column_hit[i] = (span_x > TILE_W'(2)) | (offset_x <= span_x[1:0]);
-    assign row_hit[i] = (span_y > TILE_W'(2)) | (offset_y <= span_y[1:0]);
+  // The clipped box's tiles are those of the record's box or the scissor,
+  // since a tile index never decreases with the pixel. The hits of all four
+  // pairings are found at once and the tile compares only choose one, so the
+  // hits are ready as the setup's first stage loads the record.
+  assign box_x0 = record_box[0*COORD_W+4+:TILE_W];
+  assign box_y0 = record_box[1*COORD_W+4+:TILE_W];
+  assign box_x1 = record_box[2*COORD_W+4+:TILE_W];
+  assign box_y1 = record_box[3*COORD_W+4+:TILE_W];
+  assign scissor_x0 = record_scissor[0*COORD_W+4+:TILE_W];
+  assign scissor_y0 = record_scissor[1*COORD_W+4+:TILE_W];
+  assign scissor_x1 = record_scissor[2*COORD_W+4+:TILE_W];
+  assign scissor_y1 = record_scissor[3*COORD_W+4+:TILE_W];
+
+  always_comb begin
+    case ({box_x0 > scissor_x0, box_x1 < scissor_x1})
+      2'b11:   column_hit = hits(box_x0, box_x1);
+      2'b10:   column_hit = hits(box_x0, scissor_x1);
+      2'b01:   column_hit = hits(scissor_x0, box_x1);
+      default: column_hit = hits(scissor_x0, scissor_x1);
+    endcase
+    case ({box_y0 > scissor_y0, box_y1 < scissor_y1})
+      2'b11:   row_hit = hits(box_y0, box_y1);
+      2'b10:   row_hit = hits(box_y0, scissor_y1);
+      2'b01:   row_hit = hits(scissor_y0, box_y1);
+      default: row_hit = hits(scissor_y0, scissor_y1);
+    endcase
+  end
+
+  // The hits load with the setup's first stage, one clock ahead of the marks,
+  // so the tile arithmetic stays off the path to tri_ready.
+  always_ff @(posedge clk) begin
+    if (bin_load) begin
+      column_hit_q <= column_hit;
+      row_hit_q <= row_hit;
+    end
   end
 
   for (genvar id = 0; id < WALKERS; id++) begin : walker_mark
-    assign bin_mark[id] = column_hit[id % 4] & row_hit[id / 4];
+    assign bin_mark[id] = column_hit_q[id % 4] & row_hit_q[id / 4];
   end
 
   // The marks are registered beside the setup's second stage and load with it.

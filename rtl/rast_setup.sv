@@ -18,8 +18,8 @@ module rast_setup
   output logic                      setup_ready,
   output logic                      setup_full_next,
 
-  // CLIPPED BOX FOR BINNING, ONE STAGE AHEAD
-  output logic [4*COORD_W-1:0]      bin_box,
+  // FIRST STAGE LOAD, FOR THE BINNING REGISTERS
+  output logic                      bin_load,
 
   // BROADCAST WORD TO DISPATCH
   output logic                      word_valid,
@@ -200,9 +200,11 @@ module rast_setup
     end
   end
 
+  assign bin_load = setup_ready & record_valid;
+
   rast_clock_gate u_first_gate (
     .clk         (clk),
-    .enable      (setup_ready & record_valid),
+    .enable      (bin_load),
     .test_enable (scan_en),
     .gated_clk   (first_clk)
   );
@@ -215,8 +217,6 @@ module rast_setup
     first_b <= record_b;
     first_rows <= partial;
   end
-
-  assign bin_box = first_box;
 
   // BROADCAST WORD
   assign word_next[BCAST_TAG+:TAG_W] = first_tag;
