@@ -1,5 +1,5 @@
-Huacho-RAST interface
-=====================
+Huacho-RAST interface note
+==========================
 
 Huacho-RAST takes triangles from the setup unit on one 384-bit valid/ready
 link and returns covered 2x2-pixel quads on eight 144-bit valid/ready ports,
@@ -35,8 +35,9 @@ port                dir   width     meaning
 
 Chains 0 to 3 run through the west column of walkers, 4 to 7 through the
 east column, and 8 and 9 through the top's own flip-flops. In the RTL the
-scan outputs are tied low and the scan inputs are unread. Scan flip-flops
-and the chains are added in the layout.
+scan outputs are tied low, ``scan_in[9:8]`` are unread, and
+``scan_in[7:0]`` reach the first walker of each column, whose RTL does not
+use them. Scan flip-flops and the chains are added in the layout.
 
 Walker ports (``rast_walker``)
 ------------------------------
