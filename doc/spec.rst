@@ -34,8 +34,8 @@ runs large, but twelve walkers peak at 48 pixels per clock, below the
 60 pixels per clock that the fill workload must reach. Twelve would only be
 taken once a fill goal for that option is set, so the design stays at
 sixteen. The first synthesis put the walker above its planned 52,000 cells
-(see the README's table), and that excess is carried as an open item
-rather than met by dropping walkers.
+(Huacho-RAST README, Targets and results), and that excess is carried as
+an open item rather than met by dropping walkers.
 
 Pipeline
 --------
@@ -46,7 +46,7 @@ A triangle crosses the block in this order.
 step                                            unit                cycles
 =============================================== =================== =======
 link register, packet decode, scissor and       ``rast_intake``     1
-sample count copied into the triangle's record
+sample count registers
 clip box to scissor, drop empty boxes, top-left ``rast_setup``      2
 bias, edge values at the period origin
 tile binning, credit check, launch into both    ``rast_dispatch``   1
@@ -63,10 +63,11 @@ Intake
 ~~~~~~
 
 ``rast_intake`` registers the link and accepts one packet per clock. A
-configuration packet updates the scissor and the sample count. Every
-triangle takes a copy of both at decode, which it carries through setup,
-dispatch and the broadcast. Nothing after intake reads the configuration
-registers, so a configuration packet never overtakes a triangle that waits
+configuration packet updates the scissor and the sample count. They are
+read only at the edge that moves a triangle from the link register into
+setup's first stage, by setup (the clip and the sample count) and by
+dispatch (the binning), and the triangle carries them on from there. A
+later configuration packet therefore never overtakes a triangle that waits
 for credits, and the walkers never see configuration packets.
 
 Setup
@@ -299,16 +300,17 @@ walkers is free.
 Reset
 -----
 
-``rst_n`` enters the foot, is registered once there, and is pipelined up the
-spine so that it reaches every walker's pin three edges after the top's
-pin. The walker registers it once more. Every register of the top that
-holds triangles, credits or quads (intake, setup, dispatch and its credit
-counters, the spine return stages, the lane FIFOs and the port registers)
-takes its reset from a tap of the same depth, so the whole block is cleared
-at the same edges. ``tri_ready``, every ``quad_valid`` and ``idle`` are
-forced low from the first registered copy of ``rst_n`` until two cycles
-after the last cleared edge. Nothing in flight survives a reset of any
-length, one cycle included. The exact edges are in the interface note.
+``rst_n`` enters the foot, is registered twice there and once beside each
+walker in the spine, so that it reaches every walker's pin three edges
+after the top's pin. The walker registers it once more. Every register of
+the top that holds triangles, credits or quads (intake, setup, dispatch and
+its credit counters, the spine return stages, the lane FIFOs and the port
+registers) takes its reset from a tap of the same depth, so the whole block
+is cleared at the same edges. ``tri_ready``, every ``quad_valid`` and
+``idle`` are forced low from the first registered copy of ``rst_n`` until
+two cycles after the last cleared edge. Nothing in flight survives a reset
+of any length, one cycle included. The exact edges are in the Huacho-RAST
+interface note (Reset).
 
 Idle
 ----
