@@ -101,7 +101,7 @@ Nothing of the block lies in the notch: no rows, cells, wires or grid. The
 floorplan blocks the notch on every routing and cut layer, and the foot's
 top row stops 1.0 um short of it. The floorplan check of the placed top
 holds the notch to this. Plain channels inside the block are at most
-10 um: the columns are abutted, and the widest gap on run M's layout was
+10 um: the columns are abutted, and the widest gap on run W's layout was
 2.16 um (``check-channels``). The die edge is the block edge on all sides,
 so the chip's own channels start there.
 
@@ -250,13 +250,15 @@ level  share  measured                                                run
 ====== ====== ======================================================= ========================
 walker 1.0%   passed in the walker's whole sign-off run; the figure   walker v20,
               is not recorded                                         ``runs/walker_route_2.rst``
-top    2.0%   0.90% on the worse rail (6.3 mV), both rails passed     run W,
+top    2.0%   0.90% on the worse rail (6.3 mV)                        run T,
+                                                                      ``runs/top_route_8.rst``
+top    2.0%   both rails passed; the figure is not recorded           run W,
                                                                       ``runs/top_route_11.rst``
 ====== ====== ======================================================= ========================
 
 Sign-off's power figure is 13.86 mW for walker v20 and 241.3 mW for
-the block of run W (``runs/top_route_11.rst``). At the top, sign-off counts each
-walker copy with its own run's power.
+the block of run W (``runs/signoff.csv``). At the top, sign-off counts
+each walker copy with its own run's power.
 
 Clock
 -----
@@ -289,7 +291,8 @@ The final top is run W, run T's route carried through three ECO rounds
 (``runs/top_route_11.rst``). Its flat check puts the latest flop at
 602.1 ps at SS, ``u_intake/tri_ready``, which two useful-skew cells of the
 first round clock 26.3 ps later than its tap, and the block-wide skew at
-67.2 ps at SS and 58.0 ps at FF. The rows for runs R and T below are
+67.2 ps at SS. Its record gives no flat figures at FF, so the table gives
+run U's, after the first round. The rows for runs R and T below are
 earlier tops on walker v20, routed and extracted without an ECO. Runs T, W
 and Y carry the trunk that the flow builds now (run Y is the committed
 flow's rebuild, ``runs/top_route_12.rst``). Run R carries the trunk before
@@ -329,9 +332,9 @@ it, with repeaters every 300 um, balanced on an estimate of 3.2 ohm/um and
      - final top, OpenRCX
      - run W, ``runs/top_route_11.rst``
    * - insertion, skew, flat (FF)
-     - 446.1 ps, 58.0 ps
-     - final top, OpenRCX
-     - run W, ``runs/top_route_11.rst``
+     - 446.2 ps, 57.0 ps
+     - ECO round 1, OpenRCX
+     - run U, ``runs/top_route_9.rst``
    * - insertion, skew, flat (SS)
      - 661.7 ps, 81.5 ps
      - route without the ECO, OpenRCX
@@ -442,7 +445,7 @@ inverted output, so a chain with an odd number of flip-flops ends in one
 inverter and every chain passes its data unchanged.
 
 ======== ==================== ================================ ==========================
-chains   ports                through                          flops (run M)
+chains   ports                through                          flops (runs M and T)
 ======== ==================== ================================ ==========================
 0 to 3   ``scan_in[3:0]``,    the west column, walkers 0 to 7  9,344 and 9,352
          ``scan_out[3:0]``
@@ -453,10 +456,11 @@ chains   ports                through                          flops (run M)
 ======== ==================== ================================ ==========================
 
 The lengths come from run M's final netlists (``check-scan-top``, 28,058
-cycles, no failure, ``runs/top_route_5.rst``). A walker of v20 holds
-chains of 1,168 and 1,169 flops (``check-scan-walker``), as v19 did, so
-the column chains keep their lengths. The top's own chains have not been
-traced on a top of v20.
+cycles, no failure, ``runs/top_route_5.rst``). Run T, a top of v20,
+shifted all ten chains at the same lengths in 28,058 cycles without a
+failure (``runs/top_route_8.rst``). A walker of v20 holds chains of 1,168
+and 1,169 flops (``check-scan-walker``), as v19 did, so the column chains
+keep their lengths.
 
 Shift runs at 100 MHz with ``scan_en`` high, every port at 2.0 ns. The
 shift SDC holds the flip-flops' SE pins at 1 and leaves ``scan_en`` itself
@@ -484,7 +488,8 @@ pixels per clock against the goal of 60 (``bench_pixels_per_clock``,
 ``runs/model.rst``) puts the squares on a 4 x 4 grid and gives 60.85 on the
 same cut and 62.46 on the cut from the top-left to the bottom-right corner.
 The walker bench measures 9 cycles from a walker's south pins to its quad
-port, against 10.
+port, against 10 (``bench_latency_cycles`` of walker v20's sign-off run,
+``runs/signoff.csv``).
 
 On-chip variation
 -----------------
@@ -578,8 +583,8 @@ What was checked
      - run W, final top
      - met
    * - block static drop
-     - 0.90% worst rail, 6.3 mV (share 2.0%)
-     - run W
+     - both rails pass (share 2.0%); 0.90% worst rail, 6.3 mV on run T
+     - run W; run T, ``runs/top_route_8.rst``
      - met
    * - block DRC, LVS
      - DRC passes (0 markers beyond the stock rules, 753 of 3,762 windows); LVS (metal and vias traced to every pin) passes
@@ -611,15 +616,16 @@ What was checked
      - met
    * - walker latency
      - 9 cycles (limit 10)
-     - walker bench
+     - walker bench, walker v20's sign-off run, ``runs/signoff.csv``
      - met
 
 Not checked yet:
 
 - Flat timing of run W on port paths. With the walkers as netlists the
   port delays count from a reference register chosen over all flops, the
-  walkers' among them, 18.4 ps later at SS than the one that the views and
-  sign-off choose, so flat and views differ by up to 20.5 ps there
+  walkers' among them (18.4 ps later at SS on run V than the one that the
+  views and sign-off choose), so flat and views differ by up to 23.2 ps
+  there on run W (``runs/top_route_11.rst``) and 20.5 ps on run V
   (``runs/views_flat_V.rst``); register-to-register paths agree. The
   constraints now take the flat reference among the top's own flops. On
   the clock tree database of the current rebuild it lies within 0.5 ps of

@@ -349,7 +349,7 @@ step, two sample stages, emit). The tile test now takes three clocks (the
 take decision, the first tile probe and the first row probe), so the path
 is the broadcast register, the queue, those three, the tile queue, the
 stamp engine, two sample stages and emit. The walker bench measures the
-quad after edge t + 9.
+quad after edge t + 9 (walker v20's sign-off run).
 
 Floorplan
 ---------

@@ -72,8 +72,8 @@ those for run Y of commit 7fad7f8 (round 1 on 14 threads).
 | top global route overflow | none | 0 (run R after its tree, 15.58% usage; runs N, O, Q) | `runs/top_route_7.rst` | met |
 | top detailed route | 0 violations | run W, the ECO's third whole re-route on the kept guides: 0 after pass 4 (14,177, 1,473, 695, 7, 0); run T's first route 0 after pass 4 | `runs/top_route_11.rst` | met |
 | top cells | planned 32,000 | run R: 40,437 placed with scan, 50,650 after the tree (6,888 hold buffers) | top R, `runs/top_route_7.rst` | over |
-| clock insertion to any flop | 595 ps (plan: 560 ps flat, extracted) | run W final, flat: 602.1 ps at SS (`u_intake/tri_ready`, behind run U's two useful-skew cells), 446.1 ps at FF; walker pins 375.1 to 392.4 ps at SS on run T's trunk | `check-flat` on run W, `runs/top_route_11.rst` | missed |
-| block-wide skew | 100 ps (plan: 80 ps) | run W final, flat: 67.2 ps at SS, 58.0 ps at FF | `check-flat` on run W | met |
+| clock insertion to any flop | 595 ps (plan: 560 ps flat, extracted) | run W final, flat: 602.1 ps at SS (`u_intake/tri_ready`, behind run U's two useful-skew cells); run U: 446.2 ps at FF (`runs/top_route_9.rst`); walker pins 375.1 to 392.4 ps at SS on run T's trunk | `check-flat` on run W, `runs/top_route_11.rst` | missed |
+| block-wide skew | 100 ps (plan: 80 ps) | run W final, flat: 67.2 ps at SS; run U: 57.0 ps at FF (`runs/top_route_9.rst`) | `check-flat` on run W | met |
 | top setup and hold | signoff `slack` | run W: setup +1.4 ps at SS, hold +10.2 ps at FF, both modes, every corner (slack's items pass; run T -74.6 ps); run Y, the committed flow's top: -49.0 ps at SS at `u_intake/tri_ready` in its final report | `signoff run` on run W, `runs/top_route_11.rst`; final report of run Y, `runs/top_route_12.rst` | missed by the committed flow |
 | walker Liberty views against extraction | within 10 ps | 7.7 ps at SS, 3.8 at TT, 1.6 at FF on 3,176 port paths each, early and late, both sides under the top's derates | `make -f flow/flow.mk walker-views-check` on walker v20, `runs/walker_views_2.rst` | met |
 | mutants, default draw | 85% of 30, 70% of 20 | walker 30/30 and 20/20; top 29/30 and 19/20 | signoff `--only mutants` at 54e83d5 | met |
@@ -83,7 +83,7 @@ those for run Y of commit 7fad7f8 (round 1 on 14 threads).
 | control outputs known after reset | own check (Icarus, four-state) | every control output known at both levels | `runs/checks.rst` | met |
 | stamp engine after the post-freeze change | own check | matches the frozen engine from reset, proven by k-induction | `make -f flow/checks.mk check-step-equiv` at bf9f030 | met |
 | whole `signoff run`, top | signoff | run W without drc: 24 checks passed (lvs, ir, equiv, rtl, clocks, sdc, gatesim, power, goals among them), routing and slack pass, read again alone; open: electrical (3 slew pins at SS, worst 0.371 ns), parasitics (4,984 nets of abutted walker pins, `tool:` row, `check-joins` stands in); drc alone on run W's GDS: 0 markers beyond the stock rules (753 of 3,762 windows) | `signoff run signoff/huacho_rast.toml --only function,logic,layout,timing,project,lvs --record`, `runs/top_route_11.rst` | open |
-| flat timing across the hierarchy | own check | run W final: every one of 86,191 flops clocked; register-to-register setup +1.4 ps at SS and hold +29.4 ps match the views; insertion 602.1 ps at SS fails, and setup -9.3 ps on `quad_ready[5]` fails because the flat scope takes the port delays' reference from a mean that includes the walkers' flops; views against flat off by more than 10 ps on port paths and on `scan_en` in shift (`runs/views_flat_V.rst`) | `check-flat` on run W | failing |
+| flat timing across the hierarchy | own check | run W final: every one of 86,191 flops clocked; register-to-register setup +1.4 ps at SS and hold +10.2 ps at FF match the views; insertion 602.1 ps at SS fails, and setup -9.3 ps on `quad_ready[5]` fails because the flat scope takes the port delays' reference from a mean that includes the walkers' flops; views against flat off by more than 10 ps on port paths and on `scan_en` in shift (`runs/views_flat_V.rst`) | `check-flat` on run W | failing |
 
 Every miss of either level's sign-off runs stands in `signoff/pending` with
 its figure. The walker is over its planned cell count because the 47-bit
@@ -137,11 +137,12 @@ longer makes it: the flow now gives run Y (`runs/top_route_12.rst`).
   and the top's constraints changed after run Y was built.
 - Flat timing: register-to-register paths match the views, but with the
   walkers as netlists the port delays count from a reference register
-  chosen over a mean that includes the walkers' flops, 18.4 ps later at
-  SS, so `quad_ready[5]`'s path reads -9.3 ps flat against +8.6 ps on the
-  views, and views and flat differ by up to 20.5 ps on port paths. In
-  shift mode the constraints hold the walkers' `scan_en`, and the view's
-  `scan_en` arc is set by the flops' SE pins (+213.5 ps on run V)
+  chosen over a mean that includes the walkers' flops (18.4 ps later at
+  SS on run V), so on run W `quad_ready[5]`'s path reads -9.3 ps flat
+  against +8.6 ps on the views, and views and flat differ by up to 23.2 ps
+  on port paths (20.5 ps on run V). In shift mode the constraints hold
+  the walkers' `scan_en`, and the view's `scan_en` arc is set by the
+  flops' SE pins (+213.5 ps on run V)
   (`runs/views_flat_V.rst`). Both fixes have now landed: the flat scope
   takes its reference among the top's own flops, and the views carry the
   clock gate's `scan_en` checks as tables over the pin's transition, which
