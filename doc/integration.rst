@@ -211,8 +211,8 @@ Against the neighbours:
   and ``tri_ready`` is a register output.
 - The quad ports lie on the south edge between x = 25.5 and 254.2 um, port
   0 at the west end and port 7 at the east end, one 28.03 um group a port.
-  Lane 0 of port n comes from walker n (west column) and lane 1 from
-  walker 8 + n (east column). The port registers sit at the south edge.
+  The walker behind each lane is given in the interface note (Quad lane
+  and quad port). The port registers sit at the south edge.
 - ``clk``, ``rst_n``, ``scan_en``, ``idle`` and the twenty scan pins lie
   together at x = 137.6 to 142.0 um, under the spine.
 
@@ -240,21 +240,20 @@ walker M1, M2  follow pins                                   walker rows
 ====== ======= ============================================= =====================
 
 The mesh covers the arm and the foot and stops at the notch. The static
-drop limit of the specification is 3% of the supply on each rail, and the
-drops of the two levels add, so the limit is shared out. Each level's
-share is measured from its own supply pins, which means that the chip's
-drop to the M9 pins comes on top.
+drop limit and its shares between the levels are given in the
+specification (Power grid). Each level's share is measured from its own
+supply pins, which means that the chip's drop to the M9 pins comes on top.
 
-====== ====== ======================================================= ========================
-level  share  measured                                                run
-====== ====== ======================================================= ========================
-walker 1.0%   passed in the walker's whole sign-off run; the figure   walker v20,
-              is not recorded                                         ``runs/walker_route_2.rst``
-top    2.0%   0.90% on the worse rail (6.3 mV)                        run T,
-                                                                      ``runs/top_route_8.rst``
-top    2.0%   both rails passed; the figure is not recorded           run W,
-                                                                      ``runs/top_route_11.rst``
-====== ====== ======================================================= ========================
+====== ======================================================= ========================
+level  measured                                                run
+====== ======================================================= ========================
+walker passed in the walker's whole sign-off run; the figure   walker v20,
+       is not recorded                                         ``runs/walker_route_2.rst``
+top    0.90% on the worse rail (6.3 mV)                        run T,
+                                                               ``runs/top_route_8.rst``
+top    both rails passed; the figure is not recorded           run W,
+                                                               ``runs/top_route_11.rst``
+====== ======================================================= ========================
 
 Sign-off's power figure is 13.86 mW for walker v20 and 241.3 mW for
 the block of run W (``runs/signoff.csv``). At the top, sign-off counts
@@ -272,9 +271,9 @@ Its buffers, spacing and wire estimate are given in the specification
 clock domain. In ``shift`` mode the same pin carries the scan shift clock
 at 100 MHz.
 
-The limits are 595 ps of insertion from ``clk`` to any flip-flop and
-100 ps of skew across the block, and 350 ps and 80 ps inside a walker,
-measured flat by the project's own script (``check-flat``).
+The limits on insertion and skew are given in the specification
+(Clocking), and they are measured flat by the project's own script
+(``check-flat``).
 
 Run T is the first top whose detailed route ended with 0 violations
 (``runs/top_route_8.rst``). We extracted it before its ECO and timed the
@@ -347,36 +346,18 @@ it, with repeaters every 300 um, balanced on an estimate of 3.2 ohm/um and
 Port timing
 -----------
 
-Every port is timed against ``clk`` in both modes. The constraints set the
-external delays below, with 30 ps of setup and 10 ps of hold uncertainty
-and 5% early and late derates on cells and nets. Each input is driven by
-``BUFx4_ASAP7_75t_R`` and each output sees the load given. The delays
-count from the mean clock arrival at the block's registers, not from the
-``clk`` pin: the SDC takes the reference pin from ``at_mean_arrival clk``
-(the sign-off command's ``/opt/signoff/sdc.tcl``), which is ``-clock clk``
-until a tree exists and the register nearest the mean arrival after it.
-An integrator without that procedure who writes ``-clock clk`` alone must
-make each input delay longer and each output delay shorter by the block's
-mean clock insertion to keep the same budgets.
+Every port is timed against ``clk`` in both modes, with the external delays,
+loads, input driver, uncertainty and derates given in the specification
+(Budgets). The delays count from the mean clock arrival at the block's
+registers, not from the ``clk`` pin: the SDC takes the reference pin from
+``at_mean_arrival clk`` (the sign-off command's ``/opt/signoff/sdc.tcl``),
+which is ``-clock clk`` until a tree exists and the register nearest the
+mean arrival after it. An integrator without that procedure who writes
+``-clock clk`` alone must make each input delay longer and each output delay
+shorter by the block's mean clock insertion to keep the same budgets.
 
-================== ================================= ============ ============ ============
-interface          ports                             func max     shift max    output load
-================== ================================= ============ ============ ============
-triangle link      ``tri_valid``, ``tri_data`` in;   400 ps       2.0 ns       4 fF
-                   ``tri_ready`` out
-quad ports         ``quad_ready`` in;                550 ps       2.0 ns       10 fF
-                   ``quad_valid``, ``quad_data`` out
-reset              ``rst_n`` in                      400 ps       2.0 ns
-status             ``idle`` out                      400 ps       2.0 ns       4 fF
-scan               ``scan_en``, ``scan_in`` in;      400 ps       2.0 ns       4 fF
-                   ``scan_out`` out
-================== ================================= ============ ============ ============
-
-The minimum delay is 0 on every port. ``func`` runs ``clk`` at 1.0 ns and
-``shift`` at 10 ns. The link budget assumes the setup unit beside the
-notch, and the quad budget the shader cores across the die. Inside the
-block the link is registered at once, and ``quad_ready`` passes one mux
-level before a register.
+The link budget assumes the setup unit beside the notch, and the quad
+budget the shader cores across the die.
 
 The slack measured at each port group of run Y's final top, with these
 budgets, the walkers as the views that the top was built on and the
@@ -401,32 +382,19 @@ port group          func setup   func hold    shift setup  shift hold
 ``scan_out``                                  +1,723 ps    +38.2 ps
 =================== ============ ============ ============ ============
 
-The walker's own budgets split each crossing between the two levels so
-that both sides' delays add to at least 970 ps (the period less the setup
-uncertainty). They matter only to those who time a walker alone.
-
-========================================= ======== ======== =========
-walker port                               input    output   load
-========================================= ======== ======== =========
-``bcast_in_*``, ``bcast_out_*``           500 ps   500 ps   4 fF
-``quad_valid``, ``quad_data``                      500 ps   10 fF
-``quad_ready``                            300 ps
-``credit``, ``idle``                               500 ps   10 fF
-``rst_n``, ``walker_id``, ``scan_en``     500 ps
-``scan_in``, ``scan_out``                 700 ps   300 ps   4 fF
-========================================= ======== ======== =========
+The walker's own budgets are given in the specification (Budgets). They
+matter only to those who time a walker alone.
 
 Reset
 -----
 
 ``rst_n`` is active low and sampled at rising edges of ``clk``. The block
 has no reset synchronizer, so the chip must deliver ``rst_n`` from a
-register on ``clk``, within the 400 ps budget. A reset of any length, one
-cycle included, clears the whole block. The edges at which ``tri_ready``,
-every ``quad_valid`` and ``idle`` fall and rise again, what a reset drops,
-and how two resets close together count are given in the interface note
-(Reset). ``scan_out`` is low while ``scan_en`` is low, in reset as at any
-other time (see Scan).
+register on ``clk``, within its budget in the specification (Budgets). The
+edges at which ``tri_ready``, every ``quad_valid`` and ``idle`` fall and
+rise again, what a reset drops, and how two resets close together count are
+given in the interface note (Reset). ``scan_out`` is low while ``scan_en``
+is low, in reset as at any other time (see Scan).
 
 ``idle`` is a register output. When it falls and when it rises again,
 also after a triangle that gives no quad, is given in the interface note
@@ -435,25 +403,19 @@ also after a triangle that gives no quad, is given in the interface note
 Scan
 ----
 
-The block has ten chains. Each walker holds four, which enter on its south
-edge and leave on its north edge, so a column of eight forms four long
-chains. Chains 8 and 9 run through the top's own flip-flops. Every chain
-ends in a lockup latch that is open while ``clk`` is low, so the last bit
-reaches ``scan_out`` half a cycle after the edge, and each ``scan_out``
-port is an AND gate with ``scan_en``. ASAP7's scan flip-flops have only an
-inverted output, so a chain with an odd number of flip-flops ends in one
-inverter and every chain passes its data unchanged.
+The block has ten chains. Their ports are given in the interface note
+(Top ports), and how they are built in the specification (Scan). Every
+chain ends in a lockup latch that is open while ``clk`` is low, so the last
+bit reaches ``scan_out`` half a cycle after the edge, and each
+``scan_out`` port is an AND gate with ``scan_en``.
 
-======== ==================== ================================ ==========================
-chains   ports                through                          flops (runs M and T)
-======== ==================== ================================ ==========================
-0 to 3   ``scan_in[3:0]``,    the west column, walkers 0 to 7  9,344 and 9,352
-         ``scan_out[3:0]``
-4 to 7   ``scan_in[7:4]``,    the east column, walkers 8 to 15 9,344 and 9,352
-         ``scan_out[7:4]``
-8, 9     ``scan_in[9:8]``,    the top's own flip-flops         5,711 and 5,712
-         ``scan_out[9:8]``
-======== ==================== ================================ ==========================
+======== ================================ ====================
+chains   through                          flops (runs M and T)
+======== ================================ ====================
+0 to 3   the west column, walkers 0 to 7  9,344 and 9,352
+4 to 7   the east column, walkers 8 to 15 9,344 and 9,352
+8, 9     the top's own flip-flops         5,711 and 5,712
+======== ================================ ====================
 
 The lengths come from run M's final netlists (``check-scan-top``, 28,058
 cycles, no failure, ``runs/top_route_5.rst``). Run T, a top of v20,
@@ -462,18 +424,17 @@ failure (``runs/top_route_8.rst``). A walker of v20 holds chains of 1,168
 and 1,169 flops (``check-scan-walker``), as v19 did, so the column chains
 keep their lengths.
 
-Shift runs at 100 MHz with ``scan_en`` high, every port at 2.0 ns. The
-shift SDC holds the flip-flops' SE pins at 1 and leaves ``scan_en`` itself
-to the clock gates, where it is timed as a clock gating check. A walker's
-``scan_en`` pin is left free as well. Its checks in the view are those of
-the walker's own clock gate, found with the walker's flip-flops held in
-the same way, so the view and a flat walker time the same path. The func SDC
-holds ``scan_en`` at 0. A change of ``scan_en`` at the flip-flops is
-therefore timed by neither mode. The layout is repaired for a ``scan_en``
-that changes within 400 ps after an edge and is used ten 1.0 ns cycles
-later, one shift cycle, so the chip must launch ``scan_en`` from a
-register on ``clk`` and change it at least one 10 ns cycle before the
-first edge that depends on it.
+Shift runs at 100 MHz with ``scan_en`` high. The shift SDC holds the
+flip-flops' SE pins at 1 and leaves ``scan_en`` itself to the clock gates,
+where it is timed as a clock gating check. A walker's ``scan_en`` pin is
+left free as well. Its checks in the view are those of the walker's own
+clock gate, found with the walker's flip-flops held in the same way, so the
+view and a flat walker time the same path. The func SDC holds ``scan_en``
+at 0. A change of ``scan_en`` at the flip-flops is therefore timed by
+neither mode. The layout is repaired for a ``scan_en`` that changes within
+400 ps after an edge and is used ten 1.0 ns cycles later, one shift cycle,
+so the chip must launch ``scan_en`` from a register on ``clk`` and change
+it at least one 10 ns cycle before the first edge that depends on it.
 
 Fill rate
 ---------
@@ -488,53 +449,45 @@ pixels per clock against the goal of 60 (``bench_pixels_per_clock``,
 ``runs/model.rst``) puts the squares on a 4 x 4 grid and gives 60.85 on the
 same cut and 62.46 on the cut from the top-left to the bottom-right corner.
 The walker bench measures 9 cycles from a walker's south pins to its quad
-port, against 10 (``bench_latency_cycles`` of walker v20's sign-off run,
-``runs/signoff.csv``).
+port (``bench_latency_cycles`` of walker v20's sign-off run,
+``runs/signoff.csv``), against the limit in the interface note (Latency).
 
 On-chip variation
 -----------------
 
-The block is signed off with 5% early and late derates on cells and nets
-in both modes (``set_timing_derate -cell_delay`` and ``-net_delay``). The
-walker's views carry the walker's internal paths as fixed arcs, written for
-each corner in a session of its own with propagated clocks, zero clock
-source latency and no input drivers.
+The block is signed off with the derates of the specification (Budgets),
+and the walker's views carry them as the specification gives (Timing
+views). The views hold the walker's internal paths as fixed arcs, written
+for each corner in a session of its own with propagated clocks, zero clock
+source latency and no input drivers, and then timed again as below.
 
-- Clock-to-output arcs are timed again after the writer, with the derates
-  unset, at every load of the table's own axis: the late time in the arc
-  as written, and the early time in a twin arc marked
-  ``min_delay_flag``, which binds hold at the top. The tables already hold
-  the net inside the walker, so the output pin has no capacitance of its
-  own. The arcs are therefore nominal for their corner, and the top's
-  ``-cell_delay`` derate scales each of them as one cell delay.
+- Clock-to-output arcs, late and early, are timed again after the writer,
+  with the derates unset, at every load of the table's own axis. The
+  tables already hold the net inside the walker, so the output pin has no
+  capacitance of its own.
 - The setup and hold check arcs at the walker's inputs are timed again
-  after the writer under the walker constraints' 5% derates: late data
-  against the early clock for setup, early data against the late clock
-  for hold, from the pin to each register, the worst over the registers
-  for each edge and transition. A ``-cell_delay`` derate at the top does
-  not reach a check arc, so the derates must be in the arc itself. As
-  written, the nominal checks were optimistic by 5% of the data delay plus
-  the clock latency inside the walker. On the routed walker v20 the
-  derates add 12.3 to 33.9 ps to the setup checks and 12.5 to 17.3 ps to
-  the hold checks at SS, and 7.8 to 19.3 ps and 8.0 to 10.3 ps at FF
-  (``runs/walker_views.rst``).
+  after the writer under the walker constraints' 5% derates, from the pin
+  to each register, the worst over the registers for each edge and
+  transition. As written, the nominal checks were optimistic by 5% of the
+  data delay plus the clock latency inside the walker. On the routed
+  walker v20 the derates add 12.3 to 33.9 ps to the setup checks and 12.5
+  to 17.3 ps to the hold checks at SS, and 7.8 to 19.3 ps and 8.0 to
+  10.3 ps at FF (``runs/walker_views.rst``).
 - Each setup and hold check is a table over the transition at the pin
   (5, 25, 50 and 100 ps), timed again at each of them, since the writer
   takes an ideal edge. At the 30 ps that a ``BUFx4_ASAP7_75t_R``
   delivers, setup into the walker reads 3.9 to 10.2 ps less slack at SS
   than with the scalar checks, and hold 3.6 to 9.3 ps more. The
-  ``scan_en`` checks are timed with the
-  walker's flip-flops' SE pins held at 1, so they are the clock gate's
-  alone (``runs/walker_views_2.rst``).
+  ``scan_en`` checks are timed with the walker's flip-flops' SE pins held
+  at 1, so they are the clock gate's alone (``runs/walker_views_2.rst``).
 
 An integrator who times the block hierarchically reads the top's netlist
 and SPEF with the walker views and applies the chip's own derates with
-``set_timing_derate -cell_delay`` and ``-net_delay``, which reach the
-clock-to-output arcs as above. The check arcs keep the 5% derates with
-which they were written. With other derates, setup and hold into the
-walkers must be taken from flat timing: the top's netlist and SPEF with
-each walker's netlist and SPEF read under its instance path
-(``read_spef -path``), as ``scripts/flat_timing.tcl`` does.
+``set_timing_derate -cell_delay`` and ``-net_delay``, whose effect on the
+views the specification gives (Timing views). With other derates, setup
+and hold into the walkers must be taken from flat timing: the top's
+netlist and SPEF with each walker's netlist and SPEF read under its
+instance path (``read_spef -path``), as ``scripts/flat_timing.tcl`` does.
 
 On the routed walker v20 of the current rebuild the views agree with its
 extracted netlist within 7.7 ps at SS, 3.8 ps at TT and 1.6 ps at FF on

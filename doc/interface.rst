@@ -266,6 +266,8 @@ quads of different walkers                   order between them is free, also on
                                              one port
 quads of one triangle in one walker          they leave in the walker's traversal order, which is
                                              free to the receiver
+two triangles in one walker                  every quad of the earlier triangle leaves before any
+                                             quad of the later one
 every quad of a triangle                     exactly once, on the port and lane of its walker
 empty clipped box                            the triangle is accepted and gives no quad
 stamp with no covered sample                 no quad

@@ -292,10 +292,8 @@ either lane is filled. It never waits for the other lane.
 Ordering
 --------
 
-Quads of one triangle from one walker leave in traversal order, and
-triangles leave each walker in link order. Each pixel belongs to exactly one
-walker, so every pixel sees its triangles in link order. Order between
-walkers is free.
+The order of quads at the ports is given in the Huacho-RAST interface note
+(Outcomes where requests meet).
 
 Reset
 -----
@@ -306,23 +304,19 @@ after the top's pin. The walker registers it once more. Every register of
 the top that holds triangles, credits or quads (intake, setup, dispatch and
 its credit counters, the spine return stages, the lane FIFOs and the port
 registers) takes its reset from a tap of the same depth, so the whole block
-is cleared at the same edges. ``tri_ready``, every ``quad_valid`` and
-``idle`` are forced low from the first registered copy of ``rst_n`` until
-two cycles after the last cleared edge. Nothing in flight survives a reset
-of any length, one cycle included. The exact edges are in the Huacho-RAST
-interface note (Reset).
+is cleared at the same edges. What a reset drops and the edges at the ports
+are given in the Huacho-RAST interface note (Reset).
 
 Idle
 ----
 
-``idle`` is high only when no accepted triangle and no undelivered quad is
-anywhere in the block. The top forms it from its own stages being empty,
-every walker's ``idle``, and every walker's credits being back home. The
-last term keeps ``idle`` low while a triangle is in the broadcast chain,
-before the walker that owns it has seen it. The walker's ``idle`` is low
-while its broadcast register holds a triangle for it, its queue, tile
-stepper, engine, sample stages or skid buffer hold anything, or its reset
-is asserted.
+The rule for ``idle`` is given in the Huacho-RAST interface note (Idle). The
+top forms it from its own stages being empty, every walker's ``idle``, and
+every walker's credits being back home. The last term keeps ``idle`` low
+while a triangle is in the broadcast chain, before the walker that owns it
+has seen it. The walker's ``idle`` is low while its broadcast register holds
+a triangle for it, its queue, tile stepper, engine, sample stages or skid
+buffer hold anything, or its reset is asserted.
 
 Throughput and latency
 ----------------------
@@ -340,16 +334,15 @@ sample per pixel, the whole screen as scissor and every port always ready.
 Pixels per clock is four times the quads delivered, divided by the cycles
 from the first link transfer to the last quad transfer.
 
-The walker's latency is its pipeline depth. An idle walker with an empty
-queue and a ready port, given a triangle whose first own tile is accepted
-and whose entry stamp has a covered sample, drives that quad at most
-10 cycles after the triangle is on its south pins. The plan put eight
-stages on that path (broadcast register, queue, tile test, tile queue,
-step, two sample stages, emit). The tile test now takes three clocks (the
-take decision, the first tile probe and the first row probe), so the path
-is the broadcast register, the queue, those three, the tile queue, the
-stamp engine, two sample stages and emit. The walker bench measures the
-quad after edge t + 9 (walker v20's sign-off run).
+The walker's latency is its pipeline depth, and its limit is given in the
+Huacho-RAST interface note (Latency). The plan put eight stages between the
+south pins and the quad port (broadcast register, queue, tile test, tile
+queue, step, two sample stages, emit). The tile test now takes three clocks
+(the take decision, the first tile probe and the first row probe), so the
+path is the broadcast register, the queue, those three, the tile queue, the
+stamp engine, two sample stages and emit. For a triangle on the south pins
+at edge t, the walker bench measures the quad after edge t + 9 (walker
+v20's sign-off run).
 
 Floorplan
 ---------
@@ -431,25 +424,42 @@ two sides' delays add up to at least 970 ps, the period less the setup
 uncertainty. The walker's ports are registered on both sides, so each side
 gets 500 ps of external delay and 470 ps of its own.
 
-================================= ======== ======== ===================================
-walker port                       input    output   reason
-================================= ======== ======== ===================================
-``bcast_in_*``, ``bcast_out_*``   500 ps   500 ps   abutted hand-off, register to register
-``quad_valid``, ``quad_data``              500 ps   capture register in the spine
-``quad_ready``                    300 ps            ready register in the spine, 670 ps
-                                                    left for the stall fan-out
-``credit``, ``idle``                       500 ps   spine registers
-``rst_n``, ``walker_id``,         500 ps            spine registers and ties
+================================= ======== ======== ====== ===================================
+walker port                       input    output   load   reason
+================================= ======== ======== ====== ===================================
+``bcast_in_*``, ``bcast_out_*``   500 ps   500 ps   4 fF   abutted hand-off, register to register
+``quad_valid``, ``quad_data``              500 ps   10 fF  capture register in the spine
+``quad_ready``                    300 ps                   ready register in the spine, 670 ps
+                                                           left for the stall fan-out
+``credit``, ``idle``                       500 ps   10 fF  spine registers
+``rst_n``, ``walker_id``,         500 ps                   spine registers and ties
 ``scan_en``
-``scan_in``, ``scan_out``         700 ps   300 ps   the chain leaves through a lockup
-                                                    latch that opens at the falling edge
-================================= ======== ======== ===================================
+``scan_in``, ``scan_out``         700 ps   300 ps   4 fF   the chain leaves through a lockup
+                                                           latch that opens at the falling edge
+================================= ======== ======== ====== ===================================
 
-The top's ports follow the requirements: 400 ps on the triangle link and
-550 ps on the quad ports, with ``quad_ready`` into one mux level before a
-register. Shift mode runs ``clk`` at 10 ns with 2.0 ns on every port. Both
-modes carry 30 ps of setup and 10 ps of hold uncertainty and 5% derates,
-early and late, on cells and nets.
+The top's link and quad ports take the delays of the requirements, and
+its other ports the link's. ``quad_ready`` passes one mux level before a
+register, and every input of the top is driven by a
+``BUFx4_ASAP7_75t_R``.
+
+================== ================================= ======== ======== ======
+interface          ports                             func     shift    load
+================== ================================= ======== ======== ======
+triangle link      ``tri_valid``, ``tri_data`` in;   400 ps   2.0 ns   4 fF
+                   ``tri_ready`` out
+quad ports         ``quad_ready`` in;                550 ps   2.0 ns   10 fF
+                   ``quad_valid``, ``quad_data`` out
+reset              ``rst_n`` in                      400 ps   2.0 ns
+status             ``idle`` out                      400 ps   2.0 ns   4 fF
+scan               ``scan_en``, ``scan_in`` in;      400 ps   2.0 ns   4 fF
+                   ``scan_out`` out
+================== ================================= ======== ======== ======
+
+The delays in both tables are maximum external delays, and the minimum is
+0 on every port. Shift mode runs ``clk`` at 10 ns with 2.0 ns on every
+port of both levels. Both modes carry 30 ps of setup and 10 ps of hold
+uncertainty and 5% derates, early and late, on cells and nets.
 
 Timing views
 ~~~~~~~~~~~~
@@ -562,25 +572,24 @@ Power grid
 
 The walker's grid is the M1 rails with M2 follow pins and M5 and M6 straps,
 with its supply pins on M6. The top drops from an M8 and M9 mesh through M7
-onto the walkers' M6 pins and its own rows. The static drop limit of 3% per
-rail is shared as 2.0% for the top, to the walker pins, and 1.0% inside the
-walker.
+onto the walkers' M6 pins and its own rows. The drops of the two levels
+add, so the static drop limit of 3% per rail is shared as 2.0% for the
+top, to the walker pins, and 1.0% inside the walker.
 
 Scan
 ----
 
 Each walker has four chains. Each enters on the south edge and leaves on the
 north edge, so an abutted column forms four long chains, and the top adds
-two of its own (``scan_in[9:0]``, ``scan_out[9:0]``, ``scan_en``). The
-project's own odb scripts swap the flip-flops for scan flip-flops after the
-floorplan and stitch the chains by location after global placement, with a
-lockup latch at each chain's end. ASAP7's scan flip-flops have only an
-inverted output, so a chain with an odd number of flip-flops gets one
-inverter at its end and every chain passes its data unchanged. The scan
-ports stand in the RTL with their outputs tied low. The first walker of
-each column takes its four chain inputs from ``scan_in[3:0]`` (west) or
-``scan_in[7:4]`` (east) in the RTL too, so that the RTL and the layout
-agree on every walker pin.
+two of its own. Their ports are given in the Huacho-RAST interface note (Top
+ports). The project's own odb scripts swap the flip-flops for scan
+flip-flops after the floorplan and stitch the chains by location after
+global placement, with a lockup latch at each chain's end. ASAP7's scan
+flip-flops have only an inverted output, so a chain with an odd number of
+flip-flops gets one inverter at its end and every chain passes its data
+unchanged. In the RTL the first walker of each column takes its chain inputs
+from the top's scan ports too, so that the RTL and the layout agree on every
+walker pin.
 
 RTL freeze
 ----------
