@@ -103,6 +103,11 @@ top Y       top     ECO 1, swaps     -62.2     -0.07     -0.7     --         1  
 top Y       top     ECO 2, route     -60.6     --        +9.1     --         0      --      379.8 x 987.1    top_route_12.rst
 top Y       top     ECO 3, repair    -51.3     --        +10.2    --         --     --      379.8 x 987.1    top_route_12.rst
 top Y       top     final            -49.0     -0.05     +10.0    --         0      --      379.8 x 987.1    top_route_12.rst
+top Z       top     detailed place   -2.8      --        --       --         --     --      379.8 x 987.1    top_route_13.rst
+top Z       top     clock tree       -17.5     --        -18.7    --         --     --      379.8 x 987.1    top_route_13.rst
+top Z       top     global route     -7.0      -0.01     +9.6     0 (GR)     --     --      379.8 x 987.1    top_route_13.rst
+top Z       top     detailed route   -135.5    -5.67     -3.4     --         3      --      379.8 x 987.1    top_route_13.rst
+top Z       top     ECO 1, repair    +25.1     0         +10.0    --         --     --      379.8 x 987.1    top_route_13.rst
 =========== ======= ================ ========= ========= ======== ========== ====== ======= ================ ===============
 
 GP is the global placer's final overflow, GR the global router's. The
