@@ -108,6 +108,11 @@ top Z       top     clock tree       -17.5     --        -18.7    --         -- 
 top Z       top     global route     -7.0      -0.01     +9.6     0 (GR)     --     --      379.8 x 987.1    top_route_13.rst
 top Z       top     detailed route   -135.5    -5.67     -3.4     --         3      --      379.8 x 987.1    top_route_13.rst
 top Z       top     ECO 1, repair    +25.1     0         +10.0    --         --     --      379.8 x 987.1    top_route_13.rst
+top Z       top     ECO 1, route     -101.5    -1.79     -1.2     --         0      --      379.8 x 987.1    top_route_13.rst
+top Z       top     ECO 1, swaps     -13.5     -0.02     -1.2     --         0      --      379.8 x 987.1    top_route_13.rst
+top Z       top     ECO 2, repair    +4.7      0         +10.0    --         --     --      379.8 x 987.1    top_route_13.rst
+top Z       top     ECO 2, route     -39.1     -0.18     -16.9    --         0      --      379.8 x 987.1    top_route_13.rst
+top Z       top     ECO 3, repair    +25.1     0         +10.1    --         --     --      379.8 x 987.1    top_route_13.rst
 =========== ======= ================ ========= ========= ======== ========== ====== ======= ================ ===============
 
 GP is the global placer's final overflow, GR the global router's. The

@@ -88,3 +88,71 @@ register came after 588 ps and repairs::
     worst slack min 10.02
 
 Run Y's round 1 read -11.72 ps and +10.04 ps at this point.
+
+The whole top was then routed again on the kept guides in 52 minutes on 14
+threads (17,009 / 1,587 / 778 / 3 / 0), and the threshold-voltage swaps
+that move no cell followed::
+
+    Routed after the ECO:   worst slack max -101.51, worst slack min -1.15
+    [INFO FLW-0836] Swap pass 1: 74 endpoints under the margin, 654 cells swapped.
+    After the swaps:        worst slack max -13.50, worst slack min -1.15
+
+Run Y's round 1 ended at -62.2 ps after its swaps. The ten worst
+endpoints after this route are lane FIFO registers of ports 6 and 7, which
+take the quads of the upper rows. The worst after the swaps, read on round 1's SPEF at SS
+with ``report_checks -format full_clock_expanded``, runs from
+``walker[7].u_spine/return_data[12]`` (row 7, clocked at 574.3 ps) down
+the spine through eight repeaters to
+``port[7].u_merge/lane_fifo[0].u_fifo/push_data_n[12]`` (clocked at
+490.0 ps plus the period on the foot's east register tap): 811 ps from
+the launching flop's output to D, of which the repeaters on the spine
+take between 88 and 186 ps each.
+
+Rounds 2 and 3
+--------------
+
+Round 2 repaired on round 1's extraction, routed the whole top again on
+the kept guides, and swapped::
+
+    [INFO RSZ-0038] Inserted 163 buffers in 208 nets.
+    [INFO RSZ-0032] Inserted 64 hold buffers.
+    After the repair, on the extracted wires of unchanged nets: worst slack max 4.71, worst slack min 10.04
+    [INFO DRT-0199]   Number of violations = 16570 / 1628 / 865 / 19 / 3 / 3 / 0
+    Routed after the ECO:   worst slack max -39.12, worst slack min -16.86
+    [INFO FLW-0838] Slew pass 2: 13 pins over the limit, 0 drivers swapped.
+
+Round 3 read that database afresh at -2.28 ps setup (at
+``port[2].u_merge/lane_fifo[0].u_fifo/count[0]``) and -16.86 ps hold
+(into ``walker[8].u_walker/bcast_in_data[298]``). The swap session itself
+printed a worst setup slack of -1,919.8 ps, the same kind of figure that
+runs X and Y printed there and that no later session reads. Round 3's
+repair::
+
+    [INFO RSZ-0038] Inserted 37 buffers in 97 nets.
+    [INFO RSZ-0032] Inserted 10 hold buffers.
+    After the repair, on the extracted wires of unchanged nets: worst slack max 25.08, worst slack min 10.09
+
+Outcome
+-------
+
+=================================== ============ ============
+figure                              run Y        run Z
+=================================== ============ ============
+placement, setup at SS              -16.2 ps     -2.8 ps
+global route, setup at SS           -19.9 ps     -7.0 ps
+round 1 repair, setup at SS         -11.7 ps     +25.1 ps
+round 1 after route and swaps       -62.2 ps     -13.5 ps
+round 2 route, setup at SS          -60.6 ps     -39.1 ps
+round 2 route, hold at FF           +9.1 ps      -16.9 ps
+round 3 repair, setup at SS         -51.3 ps     +25.1 ps
+round 3 repair, hold at FF          +10.2 ps     +10.1 ps
+final report, setup at SS           -49.0 ps     not reached
+=================================== ============ ============
+
+Round 2's route figure for run Z is the route session's own; round 3 read
+that database afresh at -2.3 ps. The build was stopped in round 3's route
+by the end of the session, so round 3's routed figures, the GDS, the top's
+``signoff run``, flat timing, the scan shift and reset simulations,
+``check-vt``, ``check-channels``, ``check-joins`` and the port report were
+not run on run Z. The stamps of every finished stage are in the build
+folder, so a kept folder resumes at round 3.

@@ -49,13 +49,24 @@ checks) and the top repeats run T to its clean route, but ECO round 1 now
 bounds useful skew at 588 ps, a change made after run U, so
 `u_intake/tri_ready` gets no clock delay and the final top misses setup
 there by 49.0 ps at SS (hold +10.0 ps at FF, 4 slew pins, in the flow's
-own reports). So the build as committed gives a top that does not close,
-and run W, the last top that did, cannot be made again. The top's
-`signoff run` was not run on run Y.
+own reports). The top's `signoff run` was not run on run Y.
+
+Commit 1cd9058 takes the tile arithmetic off that path: dispatch finds
+the tile hits from the record's box and the scissor and registers them as
+setup's first stage loads the triangle, which a SAT proof holds to the
+hits of the clipped box (`make binning-proof`). Both levels were rebuilt
+from it as run Z (`runs/top_route_13.rst`). The walker signs off again
+(SIGNOFF PASS, 28 checks). The top places at -2.8 ps (run Y -16.2),
+routes globally at -7.0 ps with no overflow (run Y -19.9), and ECO round 1
+reads +25.1 ps on its extraction after repair (run Y -11.7). Round 2's route reads setup -2.3 ps at SS and hold -16.9 ps at FF, and
+round 3's repair +25.1 ps and +10.1 ps on the extracted wires of unchanged
+nets. Round 3's route, the final top and the top's `signoff run` were not
+reached in this build. So the top is not yet closed on the committed flow.
 Every miss stands in `signoff/pending`. Figures come from the runs named
 in `runs/runs.rst` and the records beside them; those for run V
 are of the flow of commit 33534e0, those for run W of commit acf34c7 and
-those for run Y of commit 7fad7f8 (round 1 on 14 threads).
+those for run Y of commit 7fad7f8 (round 1 on 14 threads), and those for
+run Z of commit 1cd9058.
 
 ## Targets and results
 
@@ -63,7 +74,7 @@ those for run Y of commit 7fad7f8 (round 1 on 14 threads).
 |---|---|---|---|---|
 | fill throughput | at least 60 pixels per clock | 60.85 on squares cut from top-right to bottom-left (top bench `test=fill`); model 62.46 cut from top-left to bottom-right, 60.85 cut the other way | bench at 74a6712; model by `make model`, `runs/model.rst` | met |
 | walker latency | at most 10 cycles | 9 (walker bench) | bench at 74a6712 | met |
-| walker, whole `signoff run` | SIGNOFF PASS | 28 checks passed on walker v20 rebuilt on a new machine (setup +6.9 ps, hold +4.8 ps, 13.86 mW, die-area goal met, record within 2%) | `signoff run signoff/rast_walker.toml -j 6`, `runs/rebuild.rst` | met |
+| walker, whole `signoff run` | SIGNOFF PASS | 28 checks passed on walker v20 rebuilt on a new machine (setup +6.9 ps, hold +4.8 ps, 13.86 mW, die-area goal met, record within 2%), and again on run Z's build of commit 1cd9058 | `signoff run signoff/rast_walker.toml -j 6`, `runs/rebuild.rst`; `make signoff-walker`, `runs/top_route_13.rst` | met |
 | walker clock insertion, skew (SS) | 350 ps, 80 ps | 232.5 ps, 23.0 ps (52.8 ps with derates), with the func constraints' 29 ps clock driver | walker v20, `runs/walker_route_2.rst` | met |
 | walker cells | planned 52,000 | 56,798 synthesized, 63,737 final (with taps) | walker v20 | over the plan |
 | walker utilization | 58% on the final walker (57.5 to 58.5%) | 57.77% (`make -f flow/checks.mk check-util`) | walker v20 | met |
@@ -74,7 +85,7 @@ those for run Y of commit 7fad7f8 (round 1 on 14 threads).
 | top cells | planned 32,000 | run R: 40,437 placed with scan, 50,650 after the tree (6,888 hold buffers) | top R, `runs/top_route_7.rst` | over |
 | clock insertion to any flop | 595 ps (plan: 560 ps flat, extracted) | run W final, flat: 602.1 ps at SS (`u_intake/tri_ready`, behind run U's two useful-skew cells); run U: 446.2 ps at FF (`runs/top_route_9.rst`); walker pins 375.1 to 392.4 ps at SS on run T's trunk | `check-flat` on run W, `runs/top_route_11.rst` | missed |
 | block-wide skew | 100 ps (plan: 80 ps) | run W final, flat: 67.2 ps at SS; run U: 57.0 ps at FF (`runs/top_route_9.rst`) | `check-flat` on run W | met |
-| top setup and hold | signoff `slack` | run W: setup +1.4 ps at SS, hold +10.2 ps at FF, both modes, every corner (slack's items pass; run T -74.6 ps); run Y, the committed flow's top: -49.0 ps at SS at `u_intake/tri_ready` in its final report | `signoff run` on run W, `runs/top_route_11.rst`; final report of run Y, `runs/top_route_12.rst` | missed by the committed flow |
+| top setup and hold | signoff `slack` | run W: setup +1.4 ps at SS, hold +10.2 ps at FF, both modes, every corner (slack's items pass; run T -74.6 ps); run Y (commit 7fad7f8): -49.0 ps at SS at `u_intake/tri_ready` in its final report; run Z (commit 1cd9058): round 2's route -2.3 ps at SS, hold -16.9 ps at FF, round 3 not finished | `signoff run` on run W, `runs/top_route_11.rst`; final report of run Y, `runs/top_route_12.rst`; run Z, `runs/top_route_13.rst` | missed by the committed flow |
 | walker Liberty views against extraction | within 10 ps | 7.7 ps at SS, 3.8 at TT, 1.6 at FF on 3,176 port paths each, early and late, both sides under the top's derates | `make -f flow/flow.mk walker-views-check` on walker v20, `runs/walker_views_2.rst` | met |
 | mutants, default draw | 85% of 30, 70% of 20 | walker 30/30 and 20/20; top 29/30 and 19/20 | signoff `--only mutants` at 54e83d5 | met |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | signoff `--only coverage` at 54e83d5 | met |
@@ -94,21 +105,20 @@ reach the fill goal (Design review, S3), so the block is about
 
 ## What is open
 
-Run W (`runs/top_route_11.rst`) is the last top that closed setup. Its
-`signoff run` without drc left electrical and parasitics open, and drc,
-run alone on its GDS, passed. Its database is lost and `make gds-top` no
-longer makes it: the flow now gives run Y (`runs/top_route_12.rst`).
+Run W (`runs/top_route_11.rst`) is the last top whose `signoff run` was
+read. Without drc it left electrical and parasitics open, and drc, run
+alone on its GDS, passed. Its database is lost and `make gds-top` no
+longer makes it: the flow now gives run Z (`runs/top_route_13.rst`).
 
-- Setup on the committed flow: run Y misses by 49.0 ps at SS at
-  `u_intake/tri_ready`. Its data path from `u_setup/bin_box[43]` through
-  `u_dispatch` is 985 ps at SS, two long nets (`u_dispatch/_0885_`,
-  14.9 fF at 230 ps slew, and `u_dispatch/_1197_`, 39.6 fF at 232 ps)
-  taking about 285 ps with the cells they load, and launch and capture
-  part on the notch's gate and register taps. Run W closed it with two
-  delay cells on the register's clock, which the 588 ps bound now
-  forbids. Next: repeaters on the two nets or `u_dispatch`'s cells nearer
-  `u_intake`, or launch and capture on one tap, judged on run Y's round-1
-  database before a full run.
+- Setup and hold on the committed flow: run Z's round 2 route misses
+  setup by 2.3 ps at SS and hold by 16.9 ps at FF (into
+  `walker[8].u_walker/bcast_in_data[298]`), and round 3 had repaired both
+  on the extraction (+25.1 ps, +10.1 ps) when the build stopped, before its
+  route. Run Y's failing path (`u_intake/tri_ready`, -49.0 ps) is no
+  longer among the worst. Round 1's re-route lost 125 ps on the quad
+  returns from the upper rows into the lane FIFOs of ports 6 and 7 (811 ps
+  from `walker[7].u_spine/return_data[12]` through eight spine repeaters),
+  and those paths are what rounds 2 and 3 repair.
 
 - Slew: 3 pins over 0.32 ns at SS on run W (worst `place24936/A`
   0.371 ns), each behind a BUFx2 repeater that rounds 2 and 3 inserted.
@@ -130,11 +140,9 @@ longer makes it: the flow now gives run Y (`runs/top_route_12.rst`).
   of setup with them. The walker pins lie at 375.1 to 392.4 ps at SS on
   run T's trunk; three trunks (runs R, S, T) missed the plan's 351 ps at
   the pins.
-- Resuming: `make signoff` now keeps each stage whose inputs' content is
-  unchanged (below). The walker's stages up to its final layout were
-  adopted from run Y's build folder; the walker's views, every top stage,
-  both sign-off runs and the checks will run again, since the view writer
-  and the top's constraints changed after run Y was built.
+- Resuming: run Z's build folder holds stamps for every walker stage, the
+  walker's `signoff run` and the top up to ECO round 2, so a kept folder
+  resumes `make signoff` at round 3 (`top-eco-sizing`).
 - Flat timing: register-to-register paths match the views, but with the
   walkers as netlists the port delays count from a reference register
   chosen over a mean that includes the walkers' flops (18.4 ps later at
@@ -168,7 +176,7 @@ The test command, which CI runs on every landing, is
     make -j4 ci
 
 It checks the lock, runs both benches with coverage and mutants, runs the
-reference model's checks, takes the walker through global placement with
+reference model's checks and the binning proof, takes the walker through global placement with
 its flow gate and floorplan check, synthesizes the top, and runs
 `signoff run --early` on each level.
 A clean-clone dry run of commit c4881ac with an empty HOME passed in
@@ -186,6 +194,9 @@ took 40 and 46 minutes from start to end on 14. Run Y, from a clean
 build folder, took 72 minutes for `make gds-walker` on eight threads, 10
 for the walker's `signoff run` beside the top's placement, and 3 h 36 min
 for the top to its GDS with round 1 on 14 threads (`runs/top_route_12.rst`).
+Run Z took 89 minutes for `make gds-walker` beside the benches, and the
+top 3 h 34 min from synthesis to the end of round 2, of which round 1's
+re-route took 52 minutes and its first route 46 (`runs/top_route_13.rst`).
 It has not been run end to end in one go, since with the top's `signoff
 run` and the checks it takes longer than one session; the stage stamps
 below let it resume.
@@ -239,6 +250,7 @@ keep its stage.
 | `make signoff` | both levels to GDS, `signoff run` on each, own checks, resumed by the stage stamps |
 | `make stages` | where the next `make signoff` would start, stage by stage |
 | `make adopt-stamps` | stamps for a folder that the flow built without them, from the same inputs |
+| `make binning-proof` | SAT proof of dispatch's tile hits against the clipped box (`binning-proof-fails`: its bad input) |
 | `make -f flow/checks.mk checks` | scan shift, reset, SLVT, utilization, channels, flat timing |
 | `make -f flow/checks.mk checks-fail` | each own check on its bad input |
 | `make handoff` | both levels' GDS, LEF, netlist, Liberty, SPEF and SDC in `build/handoff` |
