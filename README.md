@@ -179,8 +179,9 @@ It checks the lock, runs both benches with coverage and mutants, runs the
 reference model's checks and the binning proof, takes the walker through global placement with
 its flow gate and floorplan check, synthesizes the top, and runs
 `signoff run --early` on each level.
-A clean-clone dry run of commit c4881ac with an empty HOME passed in
-9 min 58 s at a lowered priority. CI's walker views are not re-timed, since
+A clean-clone dry run of commit 680d32f with an empty HOME passed in
+30 min at a lowered priority beside the top's detailed route on 14 threads,
+and one of commit 1cd9058 in 12 min 21 s beside the walker's flow. CI's walker views are not re-timed, since
 they serve only the top's synthesis.
 
 `make -k signoff` builds both levels from the sources to GDS, runs
